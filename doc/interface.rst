@@ -1,0 +1,139 @@
+tpg_quadrant interface
+======================
+
+This is what is seen at the ports and through the configuration ring. The
+function behind it is in :doc:`specification`.
+
+Ports
+-----
+
+=================  =====  ======  =========  ================================================================
+port               width  side    clock      meaning
+=================  =====  ======  =========  ================================================================
+clk_core           1      north              1122.2 MHz, period 0.891 ns
+clk_link           1      north              561.1 MHz, phase-aligned with clk_core, period 1.782 ns
+clk_ring           1      north              50 MHz, asynchronous to both
+clk_scan           1      north              100 MHz, mode ``shift`` only
+rst_core_n         1      north   none       core reset, asynchronous assertion
+rst_link_n         1      north   none       link reset, asynchronous assertion
+rst_ring_n         1      north   none       ring and configuration reset, asynchronous assertion
+lane_data          192    west    clk_core   lane l is [16l+15:16l]: [7:0] ADC, [13:8] TDC, [15:14] capacitor ID
+lane_mark          12     west    clk_core   lane l high in slot 27 of crossing N-1 when crossing N has data on it
+link_data          160    east    clk_link   link lane k is [20k+19:20k]
+ring_in_data       8      north   clk_ring   ring byte from the upstream node
+ring_in_valid      1      north   clk_ring   high for the whole of a packet
+ring_out_data      8      north   clk_ring   ring byte to the downstream node
+ring_out_valid     1      north   clk_ring   high for the whole of a packet
+scan_mode          1      north   static     every flop on clk_scan, reset synchronizers released
+scan_en            1      north   static     shift, and every regional gate open
+scan_in            8      north   clk_scan   chain inputs
+scan_out           8      north   clk_scan   chain outputs, tied low in the RTL
+=================  =====  ======  =========  ================================================================
+
+Timing at the ports, from the mean clock arrival at the registers:
+
+=============  ===========================  ================
+ports          budget                       mode
+=============  ===========================  ================
+lane_*         input 356 ps max, 25 ps min  func
+link_*         output 802 ps                func
+ring_*         input and output 10 ns       func
+scan_in/out    input and output 4 ns        shift
+=============  ===========================  ================
+
+Boundary conditions:
+
+- clk_link rises with the clk_core edge that starts cycle c0 of each crossing,
+  that is with the edge that captures a slot-27 marker. In the other phase the
+  block works with one more core cycle of latency and sets ``STATUS[2]``.
+- Every clock runs while its reset is asserted, for at least four cycles.
+- ``ring_in_valid`` is low for at least one cycle between packets, and the
+  controller keeps one request outstanding on the ring.
+- ``scan_mode`` and ``scan_en`` are low in mode ``func``.
+
+Output timing. Word w of frame N is on ``link_data`` in core cycles c0 + 2w +
+14 and c0 + 2w + 15, where c0 is the cycle in which crossing N's slot 0 is on
+``lane_data``. ``ring_out`` repeats a forwarded byte exactly two ring cycles
+after it is on ``ring_in``.
+
+Registers
+---------
+
+32-bit registers, reached by register write and read packets. Unused bits read
+0 and ignore writes. After ``rst_ring_n`` every register is 0. An address not
+in this table gives the error status.
+
+=======  ============  ======  ============================================================
+address  name          access  fields
+=======  ============  ======  ============================================================
+0x00     ID            RO      0x54504751
+0x01     CONTROL       RW      [0] map page; [1] realign (write 1, reads 0); [2] clear
+                               errors (write 1, reads 0)
+0x02     LANE_MASK     RW      [11:0] lane l masked when bit l is 1
+0x03     STATUS        RO      [0] aligned; [1] SRAM access pending; [2] link phase error
+                               (sticky); [3] link domain in reset; [27:16] lane l
+                               alignment error (sticky)
+0x04     ET_SHIFT      RW      [2:0] right shift of the total before saturation to 1023
+0x05     THR_MIN       RW      [18:0] total threshold of fg[0]
+0x06     THR_PROMPT    RW      [18:0] prompt energy threshold of fg[3]
+0x07     THR_DELAYED   RW      [18:0] delayed energy threshold of fg[4]
+0x08     FRACTIONS     RW      [7:0] F_DEEP; [15:8] F_LOW; [23:16] F_DELAYED (units of 1/256)
+0x10+l   WINDOW_l      RW      [5:0] prompt_lo; [13:8] prompt_hi; [21:16] delayed_lo;
+                               [29:24] delayed_hi (lane l = 0 to 11)
+0x20+k   READBACK_k    RO      data of the last SRAM read, bits [32k+31:32k] (k = 0 to 7);
+                               a LUT read fills k = 0 and 1
+=======  ============  ======  ============================================================
+
+``CONTROL[0]`` and every register from 0x02 and 0x04 to 0x1B take effect at a
+crossing boundary, as the specification says. The sticky bits of ``STATUS``
+and ``READBACK`` are cleared by a core reset, a ring reset or a write of
+``CONTROL[2]``, and a write of ``CONTROL[2]`` in the same crossing as a new
+error leaves that error set. The ring reset reaches the core registers
+through a synchronizer, so they read 0 from the fifth core edge after
+``rst_ring_n`` rises.
+
+SRAM access words. A LUT write carries the 64-bit word for one ADC code of
+one lane. A map write carries one 256-bit map word. A read is taken like a
+write, and its data stands in ``READBACK`` once ``STATUS[1]`` has fallen.
+
+Collisions
+----------
+
+Where two requests meet on one address or resource, the outcome is:
+
+===============================================  =============================================================
+case                                             outcome
+===============================================  =============================================================
+ring access to LUT l while lane l has data       waits; performed at the first edge that reads no slot of a
+                                                 data crossing on lane l; the datapath reads are unchanged;
+                                                 ``STATUS[1]`` is 1 until it is done
+ring access to the map during a data crossing    the same, at the first edge with no map read of a data crossing
+second SRAM access while one is pending          refused with status busy; nothing is written
+register access while an SRAM access is pending  performed at once (a mask write that frees the SRAM included)
+mask, window, threshold or page write            applies to the first crossing whose slot-27 marker is captured
+during a crossing                                after the write completes, in all its stages; the crossing in
+                                                 progress is unchanged
+write of ``CONTROL[2]`` with a new error         the new error stays set
+marker of an unmasked lane on a slot other       sticky error bit of the lane; the lane is empty in the next
+than 27, after alignment                         crossing; other lanes are unaffected
+marker of a masked lane                          ignored
+ring write to a register the core is reading     the core uses the old value until the next crossing boundary
+rst_core_n alone in mid-traffic                  frames stop (``link_data`` zero from the next link edge after
+                                                 the core is cleared); configuration and SRAMs kept; ring
+                                                 accesses to the core answer error; after release the counter
+                                                 aligns again
+lane input in the first cycle after rst_core_n   ignored until the fifth core edge after the rise, then taken
+rises                                            as the first cycle of the alignment search
+rst_link_n alone in mid-traffic                  ``link_data`` zero; the core runs on; frames restart whole at
+                                                 the first word 0 after the link domain works
+rst_ring_n alone in mid-traffic                  packet in flight discarded; configuration cleared (it takes
+                                                 effect at the next crossing boundary); a pending SRAM access
+                                                 dropped with nothing written; frames continue
+ring packet starting in the first cycle after    discarded whole, since no low cycle came after the release;
+rst_ring_n rises                                 the next packet after a low cycle is taken
+ring packet cut by the upstream node's reset     discarded by every node with no access and no response
+ring packet arriving while the node answers      discarded
+===============================================  =============================================================
+
+Order between two ring packets is free only in the sense that one request is
+outstanding at a time: each completes before the next is sent.
