@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan of tpg_quadrant was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Each finding below was shown with a failing case, and the
+specification holds its fix. A second reading of the plan and the
+requirements gave findings S1 to S5.
+
+The last column names the bench run (``+test=NAME``, vectors in
+``tests/cases/NAME``) or flow run that covers the finding. The state of each
+run is in :ref:`review-status`.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The marker is registered at slot 27 and again in an enable register
+       beside the gate, so the lane gate first passes the edge after slot 0.
+       After an empty crossing the input register still holds slot 27 of the
+       last data crossing, and that stale word enters towers 0 to 2.
+     - The first flop of ``lane_mark`` is the lane's crossing flag and drives
+       the gate directly, with no second register.
+     - bench ``empty_masked`` (empty crossing, then distinct slot-0 words on
+       every lane); enable slack at every lane gate on the routed database
+   * - R2
+     - high
+     - Crossing N-2 has data, N-1 is empty, N has data. A crossbar gate that
+       follows flags delayed to XIN gives the map read of slot 0 of N no
+       edge, so slot 0 is routed with stale selects.
+     - A region's enable covers every edge of its crossing from its earliest
+       access (the map read) to its last register.
+     - bench ``empty_masked`` (data, empty, data with differing map words)
+   * - R3
+     - high
+     - Crossing 100 has data and 101 is empty. Frame 101 would carry an empty
+       list, so crossing 100's list is never sent, and the sorter gate is shut
+       at the hand-off edge.
+     - Frame N's list is qualified by crossing N-1's flag, and the sorter gate
+       stays open through the hand-off edge.
+     - bench ``empty_masked`` (data, then empty, list in the next frame)
+   * - R4
+     - medium
+     - In one link phase the worst word reaches the pins after 16 cycles, not
+       15, so the claimed reserve stage does not exist.
+     - Budget of 16 with no reserve stage. See S1 for the phase.
+     - bench ``workload`` and ``phase_other`` (FIGURE latency_cycles)
+   * - R5
+     - medium
+     - A first synthesis of 58,000 cells at T = 3 and 43,000 at T = 2 would
+       pick T = 2 by nearest count, giving 56 towers and a 1,512-bit frame.
+     - T = 3 is expected, and a count that points to 2 is reported before T
+       changes. The throughput goal of 84 stays.
+     - runs/ record of the first synthesis
+   * - R6
+     - high
+     - After reset the ring writes the map with no lane data. The crossbar
+       gate opens only for data, so the map gets no edge and the write is
+       lost or pending forever.
+     - Every regional gate also opens for a ring access to a resource in its
+       region.
+     - bench ``ring_access`` (map and LUTs loaded with every lane masked and
+       read back)
+   * - R7
+     - high
+     - After a core reset lane 7 runs one word early and is the first marker,
+       so it aligns the counter for every lane.
+     - A vote of the lanes aligns the counter, and a lane on another slot is
+       empty for that crossing with a sticky error. Configuration is cleared
+       by ``rst_ring_n``, so a core reset keeps the masks.
+     - bench ``align`` (one lane early after a core reset)
+   * - R8
+     - medium
+     - Lane 3 is unmasked from crossing N while its gate still sees the old
+       mask, so a stale word enters all 28 slots. A page or threshold change
+       at the input boundary also hits slots 20 to 27 of N-1 in later stages.
+     - Settings are taken as a snapshot with the slot-27 marker, and each
+       stage switches when slot 0 reaches it.
+     - bench ``config_change``
+   * - R9
+     - medium
+     - ``rst_ring_n`` is released after byte 4 of a 12-byte packet bound
+       downstream. Byte 5 is decoded as a header and payload bytes become a
+       write.
+     - After a ring reset, a header is taken only after a cycle with
+       ``ring_in_valid`` low, and ``ring_out_valid`` stays low until then.
+     - bench ``reset_ring``
+   * - R10
+     - high
+     - Six north LUTs with their channels are 142 to 156 um long, and the core
+       centre falls inside the pair of lanes 10 and 11, so the north pins,
+       clock entry and control logic have no room.
+     - A 28 um opening at the north centre, with the third north pair moved
+       east beside the crossbar.
+     - layout check in CI (pin sides, macro placement, keep-outs); layout
+       picture
+   * - R11
+     - high
+     - With VDD and VSS on one interleaved 50 um lattice, each rail's bumps
+       are twice as sparse, and the LUTs alone draw about 1.6 W/mm2 on the
+       LUT field: about 5% of drop against 3%.
+     - Each rail on its own 50 um lattice, offset by half a pitch, bumps
+       modelled as pads on M9, and the drop run at the stated SRAM powers
+       before the grid is frozen.
+     - static drop on the placed design; sign-off ir check
+   * - R12
+     - medium
+     - TQ holding a 19-bit total, a total times fraction product and a wide
+       compare takes about 960 ps at SS against 790 ps available.
+     - Total and fraction products are formed as carry-save terms in TS1 to
+       TS3, and TQ holds only compares and compression. No stage is added.
+     - placed timing at SS within 5% of the period
+   * - S1
+     - high
+     - Slot 1 reaches TWR in cycle 12 and FRM in 13. If link edges start odd
+       cycles, word 0 can leave only in cycle 13 or 15, never 14, so no
+       framer gives both link phases the same latency, and a restart of the
+       outside divider in the other phase moves the latency by one cycle.
+     - The link phase relative to slot 0 is a boundary condition of the
+       interface. The framer is built for it, and the other phase works one
+       cycle later with a sticky phase error. The equal-latency rule is gone.
+     - bench ``workload`` (15 cycles) and ``phase_other`` (16 cycles, error
+       bit)
+   * - S2
+     - high
+     - ``rst_core_n`` falls just before a core edge. The synchronizer's output
+       falls at once and reaches the D logic of synchronous-reset flops
+       inside their setup window, so a crossing flag that drives a gate can
+       go metastable and clock an SRAM with a short pulse, corrupting kept
+       calibration data.
+     - Each synchronizer feeds two plain flops, and only their output drives
+       synchronous resets, so assertion is aligned to the clock too.
+     - structure of ``reset_sync``; sign-off crossings check; bench
+       ``reset_core``
+   * - S3
+     - high
+     - After core reset, if five lanes or fewer carry data, at most five
+       markers agree and a half-of-unmasked rule never aligns. With every lane
+       masked, zero of zero agrees and the counter aligns on an arbitrary
+       cycle.
+     - The vote needs at least one marker and counts only lanes that sent a
+       marker within the 28 cycles around the candidate. An aligned counter
+       aligns again only after a core reset or a realign command.
+     - bench ``align`` (five lanes, every lane masked, realign)
+   * - S4
+     - high
+     - A LUT write waits behind continuous traffic on lane 3, and the mask
+       write that would free the SRAM waits behind it in the same handshake,
+       so neither completes.
+     - Register accesses complete while an SRAM access waits, and a second
+       SRAM access is refused with a busy status.
+     - bench ``ring_access``
+   * - S5
+     - high
+     - A node is reset in the middle of a packet that it forwards. The next
+       node, not reset, takes the next packet's header as the missing data,
+       writes a wrong word and then reads data as headers.
+     - ``ring_in_valid`` stays high for a whole packet. A packet that ends
+       early or runs on is discarded by every node without an access, and
+       the node waits for a header after a low cycle.
+     - bench ``reset_ring`` (truncated packets at the input)
+
+.. _review-status:
+
+Status of the covering runs
+---------------------------
+
+The runs named above and their results are listed in the run table in
+``runs/``. A finding whose run has not passed is open.
