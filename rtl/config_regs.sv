@@ -1,0 +1,387 @@
+// Configuration registers, crossing snapshot, status bits and SRAM access arbiter on the ungated core clock.
+module config_regs (
+  input  logic         clk,
+  input  logic         rst_core,
+  input  logic         rst_config,
+  input  logic         ring_req,
+  input  logic [2:0]   req_op,
+  input  logic [3:0]   req_lane,
+  input  logic [7:0]   req_addr,
+  input  logic [255:0] req_wdata,
+  output logic         core_ack,
+  output logic [1:0]   resp_status,
+  output logic [31:0]  resp_rdata,
+  output logic         core_in_reset,
+  input  logic         snap_load,
+  output logic [11:0]  cfg_mask,
+  output logic [11:0]  snap_mask,
+  output logic         snap_page,
+  output logic [287:0] snap_window,
+  output logic [2:0]   snap_et_shift,
+  output logic [18:0]  snap_thr_min,
+  output logic [18:0]  snap_thr_prompt,
+  output logic [18:0]  snap_thr_delayed,
+  output logic [7:0]   snap_f_deep,
+  output logic [7:0]   snap_f_low,
+  output logic [7:0]   snap_f_delayed,
+  output logic         realign,
+  input  logic         aligned,
+  input  logic [11:0]  align_error_event,
+  input  logic         phase_error_event,
+  input  logic         link_in_reset,
+  output logic         phase_error_sticky,
+  output logic         align_error_any,
+  input  logic [11:0]  lut_use_next,
+  input  logic         map_use_next,
+  output logic [11:0]  lut_grant,
+  output logic         map_grant,
+  output logic         ram_we,
+  output logic [7:0]   ram_addr,
+  output logic [255:0] ram_wdata,
+  input  logic [767:0] lut_rdata,
+  input  logic [255:0] map_rdata
+);
+
+  localparam logic [31:0] ID_VALUE       = 32'h5450_4751;
+  localparam logic [1:0]  STATUS_DONE    = 2'd0;
+  localparam logic [1:0]  STATUS_PENDING = 2'd1;
+  localparam logic [1:0]  STATUS_BUSY    = 2'd2;
+  localparam logic [1:0]  STATUS_ERROR   = 2'd3;
+
+  // Status, handshake and the pending access are cleared by either reset.
+  logic rst_status;
+
+  assign rst_status = rst_core | rst_config;
+
+  // CONFIGURATION STORAGE
+  logic              page;
+  logic [11:0]       lane_mask;
+  logic [2:0]        et_shift;
+  logic [18:0]       thr_min;
+  logic [18:0]       thr_prompt;
+  logic [18:0]       thr_delayed;
+  logic [23:0]       fractions;
+  logic [11:0][23:0] window;         // {delayed_hi, delayed_lo, prompt_hi, prompt_lo}
+
+  // STATUS AND READBACK
+  logic [11:0]       align_error_sticky;
+  logic              pending;
+  logic [255:0]      readback;
+
+  // HANDSHAKE FROM THE RING
+  logic req_seen;
+  logic req_armed;                   // ring_req seen low since reset
+  logic [1:0] sync_settled;
+  logic decoded;
+  logic start;
+  logic perform;
+
+  sync_bit u_sync_req (
+    .clk (clk),
+    .rst (rst_status),
+    .d   (ring_req),
+    .q   (req_seen)
+  );
+
+  // The synchronizer reads low while it refills after a reset, so a low is only
+  // believed once both stages hold real samples of ring_req.
+  always_ff @(posedge clk) begin
+    if (rst_status) begin
+      sync_settled <= '0;
+    end else begin
+      sync_settled <= {sync_settled[0], 1'b1};
+    end
+  end
+
+  assign start   = req_seen & req_armed & ~core_ack & ~decoded;
+  assign perform = decoded & req_seen;
+
+  // REQUEST DECODE
+  // The request fields come straight from the ring domain. They are held since
+  // before ring_req rose, so they are decoded here and registered once.
+  logic        op_register;
+  logic        op_lut;
+  logic        op_map;
+  logic        op_read;
+  logic        address_base;
+  logic        address_window;
+  logic        address_readback;
+  logic [11:0] lane_onehot;
+  logic        address_known;
+  logic        request_error;
+
+  assign op_register      = req_op[2:1] == 2'b00;
+  assign op_lut           = req_op[2:1] == 2'b01;
+  assign op_map           = req_op[2:1] == 2'b10;
+  assign op_read          = req_op[0];
+  assign address_base     = req_addr <= 8'h08;
+  assign address_window   = req_addr[7:4] == 4'h1 && req_addr[3:0] < 4'd12;
+  assign address_readback = req_addr[7:3] == 5'b00100;
+  assign address_known    = address_base | address_window | address_readback;
+
+  always_comb begin
+    for (int l = 0; l < 12; l++) begin
+      lane_onehot[l] = req_lane == 4'(l);
+    end
+  end
+
+  assign request_error = (req_op[2:1] == 2'b11)
+                       | (op_register & ~address_known)
+                       | (op_lut & (req_lane > 4'd11))
+                       | (op_map & (req_addr > 8'd63));
+
+  logic        access_write;
+  logic        access_read;
+  logic        access_sram;
+  logic        access_error;
+  logic [8:0]  select_base;          // addresses 0x00 to 0x08
+  logic [11:0] select_window;
+  logic [7:0]  select_readback;
+  logic [11:0] access_lut;
+  logic        access_map;
+  logic        access_sram_write;
+
+  always_ff @(posedge clk) begin
+    if (rst_status) begin
+      access_write      <= 1'b0;
+      access_read       <= 1'b0;
+      access_sram       <= 1'b0;
+      access_error      <= 1'b0;
+      select_base       <= '0;
+      select_window     <= '0;
+      select_readback   <= '0;
+      access_lut        <= '0;
+      access_map        <= 1'b0;
+      access_sram_write <= 1'b0;
+    end else if (start) begin
+      access_write      <= op_register & ~op_read & ~request_error;
+      access_read       <= op_register & op_read & ~request_error;
+      access_sram       <= (op_lut | op_map) & ~request_error;
+      access_error      <= request_error;
+      select_base       <= address_base ? 9'd1 << req_addr[3:0] : 9'd0;
+      select_window     <= address_window ? 12'd1 << req_addr[3:0] : 12'd0;
+      select_readback   <= address_readback ? 8'd1 << req_addr[2:0] : 8'd0;
+      access_lut        <= op_lut ? lane_onehot : 12'd0;
+      access_map        <= op_map;
+      access_sram_write <= ~op_read;
+    end
+  end
+
+  // REGISTER READ
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (select_base[0]) read_value |= ID_VALUE;
+    if (select_base[1]) read_value |= {31'd0, page};
+    if (select_base[2]) read_value |= {20'd0, lane_mask};
+    if (select_base[3]) read_value |= {4'd0, align_error_sticky, 12'd0, link_in_reset, phase_error_sticky, pending, aligned};
+    if (select_base[4]) read_value |= {29'd0, et_shift};
+    if (select_base[5]) read_value |= {13'd0, thr_min};
+    if (select_base[6]) read_value |= {13'd0, thr_prompt};
+    if (select_base[7]) read_value |= {13'd0, thr_delayed};
+    if (select_base[8]) read_value |= {8'd0, fractions};
+    for (int l = 0; l < 12; l++) begin
+      if (select_window[l]) read_value |= {2'd0, window[l][23:18], 2'd0, window[l][17:12], 2'd0, window[l][11:6], 2'd0, window[l][5:0]};
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (select_readback[k]) read_value |= readback[32*k +: 32];
+    end
+  end
+
+  // RESPONSE
+  logic accept;
+
+  assign accept = perform & access_sram & ~pending;
+
+  always_ff @(posedge clk) begin
+    if (rst_status) begin
+      req_armed   <= 1'b0;
+      decoded     <= 1'b0;
+      core_ack    <= 1'b0;
+      resp_status <= STATUS_DONE;
+      resp_rdata  <= '0;
+    end else begin
+      req_armed <= req_armed | (sync_settled[1] & ~req_seen);
+      decoded   <= start;
+      if (perform) begin
+        core_ack   <= 1'b1;
+        resp_rdata <= access_read ? read_value : 32'd0;
+        if (access_error) begin
+          resp_status <= STATUS_ERROR;
+        end else if (access_sram && pending) begin
+          resp_status <= STATUS_BUSY;
+        end else if (access_sram) begin
+          resp_status <= STATUS_PENDING;
+        end else begin
+          resp_status <= STATUS_DONE;
+        end
+      end else if (~req_seen) begin
+        core_ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_in_reset <= rst_core;
+  end
+
+  // REGISTER WRITE
+  logic [29:0] write_data;
+  logic        write_enable;
+
+  assign write_data   = req_wdata[29:0];
+  assign write_enable = perform & access_write;
+
+  always_ff @(posedge clk) begin
+    if (rst_config) begin
+      page        <= 1'b0;
+      lane_mask   <= '0;
+      et_shift    <= '0;
+      thr_min     <= '0;
+      thr_prompt  <= '0;
+      thr_delayed <= '0;
+      fractions   <= '0;
+      window      <= '0;
+    end else if (write_enable) begin
+      if (select_base[1]) page        <= write_data[0];
+      if (select_base[2]) lane_mask   <= write_data[11:0];
+      if (select_base[4]) et_shift    <= write_data[2:0];
+      if (select_base[5]) thr_min     <= write_data[18:0];
+      if (select_base[6]) thr_prompt  <= write_data[18:0];
+      if (select_base[7]) thr_delayed <= write_data[18:0];
+      if (select_base[8]) fractions   <= write_data[23:0];
+      for (int l = 0; l < 12; l++) begin
+        if (select_window[l]) window[l] <= {write_data[29:24], write_data[21:16], write_data[13:8], write_data[5:0]};
+      end
+    end
+  end
+
+  assign cfg_mask = lane_mask;
+
+  // CONTROL PULSES
+  logic clear_errors;
+
+  always_ff @(posedge clk) begin
+    if (rst_status) begin
+      realign      <= 1'b0;
+      clear_errors <= 1'b0;
+    end else begin
+      realign      <= write_enable & select_base[1] & write_data[1];
+      clear_errors <= write_enable & select_base[1] & write_data[2];
+    end
+  end
+
+  // STICKY STATUS
+  // An event in the same cycle as a clear sets the bit, so a clear never hides a new error.
+  always_ff @(posedge clk) begin
+    if (rst_status) begin
+      phase_error_sticky <= 1'b0;
+      align_error_sticky <= '0;
+    end else begin
+      phase_error_sticky <= phase_error_event | (phase_error_sticky & ~clear_errors);
+      align_error_sticky <= align_error_event | (align_error_sticky & ~{12{clear_errors}});
+    end
+  end
+
+  assign align_error_any = |align_error_sticky;
+
+  // SNAPSHOT
+  // A ring reset clears the registers above but not this copy, so the crossing in
+  // flight keeps its settings and the cleared ones apply from the next boundary.
+  logic [11:0][23:0] snapshot_window;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      snap_mask        <= '0;
+      snap_page        <= 1'b0;
+      snapshot_window  <= '0;
+      snap_et_shift    <= '0;
+      snap_thr_min     <= '0;
+      snap_thr_prompt  <= '0;
+      snap_thr_delayed <= '0;
+      snap_f_deep      <= '0;
+      snap_f_low       <= '0;
+      snap_f_delayed   <= '0;
+    end else if (snap_load) begin
+      snap_mask        <= lane_mask;
+      snap_page        <= page;
+      snapshot_window  <= window;
+      snap_et_shift    <= et_shift;
+      snap_thr_min     <= thr_min;
+      snap_thr_prompt  <= thr_prompt;
+      snap_thr_delayed <= thr_delayed;
+      snap_f_deep      <= fractions[7:0];
+      snap_f_low       <= fractions[15:8];
+      snap_f_delayed   <= fractions[23:16];
+    end
+  end
+
+  assign snap_window = snapshot_window;
+
+  // SRAM ARBITER
+  logic [11:0] target_lut;
+  logic        target_map;
+  logic        issued;                // grant given, waiting for the capture edge
+  logic        capture;               // cycle after the granted edge
+  logic        waiting;
+  logic [11:0] lut_free;
+  logic        map_free;
+
+  assign waiting  = pending & ~issued;
+  assign lut_free = target_lut & ~lut_use_next;
+  assign map_free = target_map & ~map_use_next;
+
+  always_ff @(posedge clk) begin
+    if (rst_status) begin
+      pending    <= 1'b0;
+      issued     <= 1'b0;
+      capture    <= 1'b0;
+      lut_grant  <= '0;
+      map_grant  <= 1'b0;
+      target_lut <= '0;
+      target_map <= 1'b0;
+      ram_we     <= 1'b0;
+      ram_addr   <= '0;
+      ram_wdata  <= '0;
+    end else begin
+      lut_grant <= waiting ? lut_free : 12'd0;
+      map_grant <= waiting & map_free;
+      capture   <= |lut_grant | map_grant;
+      if (accept) begin
+        pending    <= 1'b1;
+        target_lut <= access_lut;
+        target_map <= access_map;
+        ram_we     <= access_sram_write;
+        ram_addr   <= req_addr;
+        ram_wdata  <= req_wdata;
+      end else if (capture) begin
+        pending <= 1'b0;
+        issued  <= 1'b0;
+      end else if (waiting && (|lut_free || map_free)) begin
+        issued <= 1'b1;
+      end
+    end
+  end
+
+  // READBACK CAPTURE
+  logic [63:0] lut_word;
+
+  always_comb begin
+    lut_word = '0;
+    for (int l = 0; l < 12; l++) begin
+      lut_word |= lut_rdata[64*l +: 64] & {64{target_lut[l]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_status) begin
+      readback <= '0;
+    end else if (capture && !ram_we) begin
+      readback <= target_map ? map_rdata : {192'd0, lut_word};
+    end else if (clear_errors) begin
+      readback <= '0;
+    end
+  end
+
+endmodule
