@@ -1,0 +1,828 @@
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import tpg_model as tm  # noqa: E402
+
+CORE_PS = 891
+FAST_RING_PS = 4158          # six ring cycles per crossing, so writes issued at one slot offset land alike
+SLOW_RING_PS = 20000
+RING_LATENCY = 20            # ring cycles from the last request byte to the response, upper bound for planning
+RING_GAP = 3                 # idle ring cycles after every response
+MAX_REPEAT = 1 << 15
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+KIND_BYTE = 1
+KIND_IDLE = 2
+KIND_RESPONSE = 3
+KIND_WAIT = 4
+KIND_SILENCE = 5
+KIND_RING_RESET = 6
+KIND_FORWARD = 7
+KIND_SYNC = 8
+KIND_CUT = 9
+KIND_END = 15
+
+
+class Run:
+    """Stim stream, ring script and timed configuration of one bench run."""
+
+    def __init__(self, name, seed, link_phase=0, ring_period=FAST_RING_PS):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.link_phase = link_phase
+        self.ring_period = ring_period
+        self.ratio = ring_period / CORE_PS
+        self.pins = []
+        self.holds = set()
+        self.ring = []
+        self.ring_time = 8 * self.ratio
+        self.events = []
+        self.alternative_events = []     # functions of the alternative index
+        self.alternatives = 1
+        self.phase_detects = ["alignment"]
+        self.target = tm.ConfigTarget()
+        self.status_reads = []           # (ring line index, first cycle, last cycle, pending)
+        self.window = (0, 0)
+        self.codes = [[] for _ in range(tm.LANES)]
+        self.hold_cycle = None
+
+    # STIM
+
+    def ensure(self, length):
+        while len(self.pins) < length:
+            self.pins.append(tm.Pins(1, 1, 0, (0,) * tm.LANES))
+
+    def idle(self, count):
+        self.ensure(len(self.pins) + count)
+
+    def hold(self):
+        self.idle(1)
+        self.hold_cycle = len(self.pins) - 1
+        self.holds.add(self.hold_cycle)
+        return self.hold_cycle
+
+    def set_pins(self, cycle, **changes):
+        self.ensure(cycle + 1)
+        if cycle in self.holds:
+            raise ValueError(f"cycle {cycle} is a hold line")
+        pins = self.pins[cycle]
+        self.pins[cycle] = tm.Pins(changes.get("core_n", pins.core_n), changes.get("link_n", pins.link_n),
+                                   changes.get("mark", pins.mark), changes.get("data", pins.data))
+
+    def add_mark(self, cycle, lanes):
+        self.ensure(cycle + 1)
+        self.set_pins(cycle, mark=self.pins[cycle].mark | lanes)
+
+    def set_reading(self, cycle, lane, value):
+        self.ensure(cycle + 1)
+        data = list(self.pins[cycle].data)
+        data[lane] = value
+        self.set_pins(cycle, data=tuple(data))
+
+    def core_reset(self, first, count):
+        for cycle in range(first, first + count):
+            self.set_pins(cycle, core_n=0)
+
+    def link_reset(self, first, count):
+        for cycle in range(first, first + count):
+            self.set_pins(cycle, link_n=0)
+
+    def start(self):
+        self.ensure(24)
+        for cycle in range(8):
+            self.set_pins(cycle, core_n=0, link_n=0)
+
+    def reading(self, lane):
+        return tm.make_reading(self.rng.choice(self.codes[lane]), self.rng.randrange(64), self.rng.randrange(4))
+
+    def junk(self):
+        return self.rng.randrange(1 << 16)
+
+    def crossing(self, c0, lanes, marks=None):
+        """Markers at c0 - 1 and readings at c0 to c0 + 27; lanes without data get junk."""
+        self.add_mark(c0 - 1, lanes if marks is None else marks)
+        for slot in range(tm.SLOTS):
+            data = tuple(self.reading(l) if lanes >> l & 1 else self.junk() for l in range(tm.LANES))
+            self.set_pins(c0 + slot, data=data)
+
+    def traffic(self, first_marker, pattern):
+        """Crossings on the grid whose first marker is at first_marker; pattern holds the lanes with
+        markers for each crossing, starting with the one that aligns the counter."""
+        c0s = []
+        for index, lanes in enumerate(pattern):
+            c0 = first_marker + 1 + tm.SLOTS * index
+            self.crossing(c0, lanes)
+            c0s.append(c0)
+        return c0s
+
+    # RING SCRIPT
+
+    def ring_line(self, kind, argument=0, byte=0):
+        self.ring.append((kind, argument, byte))
+
+    def ring_idle(self, count):
+        self.ring_line(KIND_IDLE, count)
+        self.ring_time += count * self.ratio
+
+    def wait_until(self, cycle):
+        if self.ring_time > cycle:
+            raise ValueError(f"{self.name}: ring script reaches cycle {cycle} only at {self.ring_time:.0f}")
+        self.ring_line(KIND_WAIT, cycle)
+        self.ring_time = cycle + self.ratio
+
+    def sync(self):
+        self.ring_line(KIND_SYNC)
+        self.ring_time = self.hold_cycle + 1
+
+    def transact(self, packet, reply, any_bytes=()):
+        for byte in packet:
+            self.ring_line(KIND_BYTE, 0, byte)
+        first = len(self.ring)
+        for index, byte in enumerate(reply):
+            self.ring_line(KIND_RESPONSE, int(index in any_bytes), byte)
+        self.ring_idle(RING_GAP)
+        self.ring_time += (len(packet) + RING_LATENCY + len(reply)) * self.ratio
+        return first
+
+    def access(self, packet, core_in_reset=False):
+        reply, effect = self.target.access(packet, core_in_reset)
+        self.transact(packet, reply)
+        return reply, effect
+
+    def forward(self, packet):
+        out = tm.forwarded(packet)
+        for byte in packet:
+            self.ring_line(KIND_BYTE, 0, byte)
+        for byte in out:
+            self.ring_line(KIND_FORWARD, 0, byte)
+        self.ring_line(KIND_SILENCE, 12)
+        self.ring_idle(RING_GAP)
+        self.ring_time += (2 * len(packet) + 14) * self.ratio
+
+    def silent(self, packet, cut=None, cycles=30):
+        """A packet that the node must discard with no response."""
+        if cut is not None:
+            self.ring_line(KIND_CUT, cut)
+        for byte in packet:
+            self.ring_line(KIND_BYTE, 0, byte)
+        self.ring_line(KIND_SILENCE, cycles)
+        self.ring_idle(RING_GAP)
+        self.ring_time += (len(packet) + cycles) * self.ratio
+
+    def ring_reset(self, cycles):
+        self.ring_line(KIND_RING_RESET, cycles)
+        self.ring_time += cycles * self.ratio
+        self.target.reset()
+
+    def status_read(self, first, pending=0, last=None):
+        """Read STATUS; the value is taken from the model over the cycles the read may sample."""
+        packet = tm.register_read(tm.REG_STATUS)
+        line = self.transact(packet, tm.response(packet, tm.STATUS_DONE, 0))
+        last = int(self.ring_time) + 4 if last is None else last
+        self.status_reads.append((line, first, last, pending))
+
+    # CONFIGURATION
+
+    def setup_write(self, address, value):
+        """Register write while the stim holds, complete before the next stim cycle."""
+        self.access(tm.register_write(address, value))
+        self.events.append(tm.Event(self.hold_cycle + 1, "register", (address, value)))
+
+    def setup_sram(self, packet):
+        reply, effect = self.access(packet)
+        if reply[3] != tm.STATUS_PENDING:
+            raise ValueError(f"{self.name}: setup access refused")
+        self.target.perform()
+        if effect[0] in ("lut", "map"):
+            self.events.append(tm.Event(self.hold_cycle + 1, effect[0], effect[1:]))
+
+    def setup_lut(self, lane, code, word):
+        self.setup_sram(tm.lut_write(lane, code, word))
+        if code not in self.codes[lane]:
+            self.codes[lane].append(code)
+
+    def setup_map(self, address, word):
+        self.setup_sram(tm.map_write(address, word))
+
+    def readback(self, words):
+        for k in range(words):
+            address = tm.REG_READBACK + k
+            packet = tm.register_read(address)
+            self.transact(packet, tm.response(packet, tm.STATUS_DONE, self.target.register_value(address)))
+
+    def read_register(self, address):
+        packet = tm.register_read(address)
+        self.transact(packet, tm.response(packet, tm.STATUS_DONE, self.target.register_value(address)))
+
+    def first_crossing_after(self, c0s, cycle):
+        return next(i for i, c0 in enumerate(c0s) if c0 >= cycle)
+
+    # OUTPUT
+
+    def event_list(self, alternative):
+        events = list(self.events)
+        for make in self.alternative_events:
+            events += make(alternative)
+        return events
+
+    def simulate(self):
+        results = []
+        for detect in self.phase_detects:
+            for alternative in range(self.alternatives):
+                results.append(tm.simulate(self.pins, self.link_phase, self.event_list(alternative), detect))
+        streams = []
+        for result in results:
+            if result.link_data not in streams:
+                streams.append(result.link_data)
+        for line, first, last, pending in self.status_reads:
+            values = {result.status_over(first, last) | (pending << 1) for result in results}
+            if len(values) != 1:
+                raise tm.AmbiguousTiming(f"{self.name}: STATUS differs between alternatives")
+            value = values.pop()
+            for index, byte in enumerate(value.to_bytes(4, "big")):
+                kind, argument, _ = self.ring[line + 4 + index]
+                self.ring[line + 4 + index] = (kind, argument, byte)
+        return results, streams
+
+    def write(self):
+        if self.ring_time + 40 > len(self.pins):
+            self.idle(int(self.ring_time) + 40 - len(self.pins))
+        results, streams = self.simulate()
+        folder = os.path.join(CASES_DIR, self.name)
+        os.makedirs(folder, exist_ok=True)
+        stim_lines = self.stim_lines()
+        ring_lines = [f"{(kind << 44) | ((argument & 0xFFFFFFFF) << 12) | byte:012x}"
+                      for kind, argument, byte in self.ring + [(KIND_END, 0, 0)]]
+        expect_lines = []
+        for stream in streams:
+            expect_lines += expect_stream(stream)
+        meta = [len(stim_lines), len(streams), self.link_phase, self.ring_period, len(ring_lines),
+                len(self.pins), self.window[0], self.window[1]]
+        write_lines(os.path.join(folder, "meta.hex"), [f"{value:08x}" for value in meta])
+        write_lines(os.path.join(folder, "stim.hex"), stim_lines)
+        write_lines(os.path.join(folder, "expect.hex"), expect_lines)
+        write_lines(os.path.join(folder, "ring.hex"), ring_lines)
+        return results, streams
+
+    def stim_lines(self):
+        lines = []
+        cycle = 0
+        while cycle < len(self.pins):
+            pins = self.pins[cycle]
+            hold = cycle in self.holds
+            repeat = 1
+            while (not hold and cycle + repeat < len(self.pins) and repeat < MAX_REPEAT
+                   and cycle + repeat not in self.holds and self.pins[cycle + repeat] == pins):
+                repeat += 1
+            data = sum(value << (16 * lane) for lane, value in enumerate(pins.data))
+            value = ((int(hold) << 223) | ((repeat - 1) << 208) | (pins.core_n << 207)
+                     | (pins.link_n << 206) | (pins.mark << 192) | data)
+            lines.append(f"{value:056x}")
+            cycle += repeat
+        return lines
+
+
+def expect_stream(stream):
+    lines = []
+    cycle = 0
+    while cycle < len(stream):
+        value = stream[cycle]
+        repeat = 1
+        while cycle + repeat < len(stream) and stream[cycle + repeat] == value and repeat < MAX_REPEAT:
+            repeat += 1
+        count = f"{repeat - 1:04x}"
+        data = "x" * 40 if value is None else f"{value:040x}"
+        lines.append(count + data)
+        cycle += repeat
+    return lines
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# RANDOM CONTENT
+
+def lut_word(rng, scale):
+    curves = []
+    for _ in range(4):
+        pick = rng.random()
+        if pick < 0.1:
+            curves.append(0)
+        elif pick < 0.15:
+            curves.append(0xFFFF)
+        else:
+            curves.append(rng.randrange(scale))
+    return sum(value << (16 * c) for c, value in enumerate(curves))
+
+
+def window_word(rng):
+    prompt_lo = rng.randrange(40)
+    delayed_lo = rng.randrange(40)
+    return (prompt_lo | ((prompt_lo + rng.randrange(24)) << 8) | (delayed_lo << 16)
+            | ((delayed_lo + rng.randrange(24)) << 24))
+
+
+def map_word(rng, avoid=(), all_enabled=False, previous=True):
+    lanes = [l for l in range(tm.LANES) if l not in avoid]
+    selects = []
+    for _ in range(tm.POSITIONS):
+        pick = rng.random()
+        if pick < 0.45:
+            selects.append(rng.choice(lanes))
+        elif pick < 0.8:
+            selects.append(tm.LANES + rng.choice(lanes))
+        else:
+            selects.append(rng.randrange(24, 32))
+    if previous:
+        for k in range(tm.TOWERS_PER_CYCLE):
+            selects[8 * k + rng.randrange(8)] = tm.LANES + rng.choice(lanes)
+    first_deep = [rng.randrange(8) for _ in range(3)]
+    enables = [1 if all_enabled or rng.random() < 0.9 else 0 for _ in range(3)]
+    return tm.make_map_word(selects, first_deep, enables, rng.getrandbits(124))
+
+
+def thresholds(rng, run, scale):
+    run.setup_write(tm.REG_ET_SHIFT, rng.randrange(8))
+    run.setup_write(tm.REG_THR_MIN, rng.randrange(scale))
+    run.setup_write(tm.REG_THR_PROMPT, rng.randrange(scale // 2))
+    run.setup_write(tm.REG_THR_DELAYED, rng.randrange(scale // 2))
+    run.setup_write(tm.REG_FRACTIONS, rng.getrandbits(24))
+
+
+def standard_setup(run, codes, scale=3000, mask=0, pages=(0,), windows=True, avoid=(), all_enabled=False):
+    """Resets, then a hold in which the ring loads registers, LUT words and map words."""
+    rng = run.rng
+    run.start()
+    run.hold()
+    run.ring_idle(16)
+    if mask:
+        run.setup_write(tm.REG_LANE_MASK, mask)
+    thresholds(rng, run, scale * 6)
+    if windows:
+        for lane in range(tm.LANES):
+            run.setup_write(tm.REG_WINDOW + lane, window_word(rng))
+    for lane in range(tm.LANES):
+        for code in rng.sample(range(256), codes):
+            run.setup_lut(lane, code, lut_word(rng, scale))
+    for page in pages:
+        for slot in range(tm.SLOTS):
+            run.setup_map(32 * page + slot, map_word(rng, avoid, all_enabled))
+
+
+ALL = (1 << tm.LANES) - 1
+
+
+def grid_marker(run, after, phase_ok=True):
+    """First marker cycle at or after `after` that puts c0 in the wanted link phase."""
+    cycle = after
+    while ((cycle + 1 - run.link_phase) % 2 == 0) != phase_ok:
+        cycle += 1
+    return cycle
+
+
+# CASES
+
+def case_workload():
+    run = Run("workload", 101, ring_period=SLOW_RING_PS)
+    standard_setup(run, codes=8, all_enabled=True)
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16)
+    c0s = run.traffic(first, [ALL] * 29)
+    run.idle(c0s[-1] + 60 - len(run.pins))
+    run.window = (c0s[3], 24)
+    return run
+
+
+def case_phase_other():
+    run = Run("phase_other", 202, link_phase=1)
+    standard_setup(run, codes=4)
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16, phase_ok=False)
+    rng = run.rng
+    pattern = [ALL] * 3 + [ALL & ~rng.getrandbits(12) for _ in range(4)] + [0] + [ALL] * 6
+    c0s = run.traffic(first, pattern)
+    run.idle(c0s[-1] + 60 - len(run.pins))
+    run.wait_until(c0s[5])
+    run.status_read(c0s[5])
+    run.phase_detects = ["alignment", "first_frame"]
+    return run
+
+
+def case_empty_masked():
+    run = Run("empty_masked", 303)
+    masked = (1 << 2) | (1 << 9)
+    standard_setup(run, codes=5, mask=masked)
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16)
+    some = ALL & ~((1 << 0) | (1 << 5) | (1 << 11))
+    pattern = [ALL, ALL, 0, ALL, ALL, 0, ALL, some, 0, 0, 1 << 4, ALL, masked, ALL, ALL,
+               ALL & ~(1 << 7), 0, ALL]
+    c0s = run.traffic(first, pattern)
+    # slot 0 after an empty crossing differs from slot 27 of the last data crossing on every lane
+    for index in (3, 6, 11, 13, 17):
+        last = max(i for i in range(index) if pattern[i] & ~masked)
+        for lane in range(tm.LANES):
+            while run.pins[c0s[index]].data[lane] == run.pins[c0s[last] + 27].data[lane]:
+                run.set_reading(c0s[index], lane, run.reading(lane))
+    run.idle(c0s[-1] + 60 - len(run.pins))
+    return run
+
+
+def case_config_change():
+    run = Run("config_change", 404)
+    standard_setup(run, codes=4, mask=1 << 3, pages=(0, 1))
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16)
+    spacing = 6
+    rng = run.rng
+    writes = [(tm.REG_LANE_MASK, 1 << 8), (tm.REG_CONTROL, 1), (tm.REG_THR_MIN, rng.randrange(6000)),
+              (tm.REG_FRACTIONS, rng.getrandbits(24)), (tm.REG_ET_SHIFT, 1), (tm.REG_LANE_MASK, 0)]
+    count = 4 + spacing * len(writes) + 8
+    c0s = run.traffic(first, [ALL] * count)
+    run.idle(c0s[-1] + 60 - len(run.pins))
+    run.alternatives = 5
+    offset = 20
+    minimum = int(7 * run.ratio)
+    for number, (address, value) in enumerate(writes):
+        issue = c0s[4 + spacing * number] + offset
+        run.wait_until(issue)
+        run.access(tm.register_write(address, value))
+        applies = run.first_crossing_after(c0s, issue + minimum)
+
+        def events(alternative, applies=applies, address=address, value=value):
+            return [tm.Event(c0s[applies + alternative], "register", (address, value))]
+        run.alternative_events.append(events)
+    return run
+
+
+def case_ring_access():
+    run = Run("ring_access", 505)
+    rng = run.rng
+    run.start()
+    run.hold()
+    run.ring_idle(16)
+    run.setup_write(tm.REG_LANE_MASK, ALL)
+    thresholds(rng, run, 18000)
+    run.setup_write(tm.REG_ET_SHIFT, 0xFFFFFFFF)
+    for lane in range(tm.LANES):
+        run.setup_write(tm.REG_WINDOW + lane, window_word(rng))
+    for lane in range(tm.LANES):
+        for code in rng.sample(range(256), 4):
+            run.setup_lut(lane, code, lut_word(rng, 3000))
+    for slot in range(tm.SLOTS):
+        run.setup_map(slot, map_word(rng, avoid=(5,)))
+    run.setup_map(28, map_word(rng))
+    run.setup_map(63, rng.getrandbits(256))
+
+    # readback with every lane masked
+    for address in (5, 28, 63):
+        run.setup_sram(tm.map_read(address))
+        run.readback(8)
+    for lane in (0, 7, 11):
+        run.setup_sram(tm.lut_read(lane, run.codes[lane][1]))
+        run.readback(2)
+    for address in (tm.REG_ID, tm.REG_CONTROL, tm.REG_LANE_MASK, tm.REG_ET_SHIFT, tm.REG_THR_MIN,
+                    tm.REG_THR_PROMPT, tm.REG_THR_DELAYED, tm.REG_FRACTIONS, tm.REG_WINDOW + 4,
+                    tm.REG_WINDOW + 11):
+        run.read_register(address)
+    run.status_read(run.hold_cycle, last=run.hold_cycle)
+
+    # refused requests
+    for packet in (tm.request(0, 6, 0, 0), tm.request(0, 7, 0, 0x12), tm.lut_write(12, 3, 0x1234),
+                   tm.lut_read(15, 0), tm.map_write(64, rng.getrandbits(256)), tm.map_read(0xFF),
+                   tm.register_write(0x09, 5), tm.register_write(0x1C, 5), tm.register_write(0x30, 5)):
+        reply, _ = run.access(packet)
+        assert reply[3] == tm.STATUS_ERROR
+
+    # packets for other nodes and responses pass through
+    run.forward(tm.register_write(tm.REG_LANE_MASK, 0, hop=2))
+    run.forward(tm.lut_read(3, 7, hop=1))
+    run.forward(tm.map_write(9, rng.getrandbits(256), hop=7))
+    run.forward(tm.response(tm.register_read(tm.REG_ID), tm.STATUS_DONE, tm.ID_VALUE))
+    run.forward([5] + tm.response(tm.lut_write(2, 0, 0), tm.STATUS_PENDING)[1:])
+    run.read_register(tm.REG_LANE_MASK)
+
+    run.setup_write(tm.REG_LANE_MASK, 0)
+    run.sync()
+
+    # traffic on every lane, with one empty crossing for the map write
+    first = grid_marker(run, len(run.pins) + 16)
+    count = 140
+    empty = 100
+    c0s = run.traffic(first, [0 if i == empty else ALL for i in range(count)])
+    run.idle(c0s[-1] + 60 - len(run.pins))
+
+    start = c0s[3]
+    run.wait_until(start)
+    lane = 5
+    code = run.codes[lane][0]
+    new_word = lut_word(rng, 3000)
+    reply, _ = run.access(tm.lut_write(lane, code, new_word))
+    assert reply[3] == tm.STATUS_PENDING
+    for packet in (tm.lut_read(0, run.codes[0][0]), tm.map_write(7, 0)):
+        reply, _ = run.access(packet)
+        assert reply[3] == tm.STATUS_BUSY
+    run.status_read(start, pending=1)
+    run.access(tm.register_write(tm.REG_LANE_MASK, 1 << lane))
+
+    # lane 5 feeds no tower, so the crossing from which it is masked does not show on the link
+    masked = run.first_crossing_after(c0s, int(run.ring_time))
+    run.events.append(tm.Event(c0s[masked], "register", (tm.REG_LANE_MASK, 1 << lane)))
+    later = c0s[masked + 6]
+    run.wait_until(later)
+    run.target.perform()
+    run.events.append(tm.Event(later, "lut", (lane, code, new_word)))
+    run.status_read(later)
+    run.access(tm.lut_read(lane, code))
+    run.target.perform()
+    run.readback(2)
+    run.read_register(tm.REG_LANE_MASK)
+
+    issue = c0s[run.first_crossing_after(c0s, int(run.ring_time)) + 1]
+    run.wait_until(issue)
+    word = map_word(rng)
+    reply, _ = run.access(tm.map_write(7, word))
+    assert reply[3] == tm.STATUS_PENDING
+    run.status_read(issue, pending=1)
+    if run.ring_time + 100 > c0s[empty]:
+        raise ValueError("map write too close to the empty crossing")
+    run.target.perform()
+    run.events.append(tm.Event(c0s[empty] + 8, "map", (7, word)))
+
+    after = c0s[empty + 3]
+    run.wait_until(after)
+    run.status_read(after)
+    window = window_word(rng)
+    run.access(tm.register_write(tm.REG_WINDOW + lane, window))
+    run.events.append(tm.Event(int(run.ring_time), "register", (tm.REG_WINDOW + lane, window)))
+    run.read_register(tm.REG_WINDOW + lane)
+    run.access(tm.request(0, 6, 0, 0))
+    run.access(tm.map_write(70, 0))
+    run.read_register(tm.REG_ID)
+    return run
+
+
+def case_align():
+    run = Run("align", 606)
+    standard_setup(run, codes=4, mask=ALL)
+    run.sync()
+
+    # markers of masked lanes never align
+    first = grid_marker(run, len(run.pins) + 16)
+    c0s = run.traffic(first, [ALL] * 4)
+    run.idle(c0s[-1] + 40 - len(run.pins))
+    unmask = run.hold()
+    run.wait_until(unmask - 4)
+    run.setup_write(tm.REG_LANE_MASK, 0)
+    run.sync()
+
+    # five lanes of data align
+    five = sum(1 << l for l in (0, 3, 6, 9, 11))
+    first = grid_marker(run, len(run.pins) + 20)
+    pattern = [five] * 16
+    pattern[6] = five & ~(1 << 6)
+    c0s = run.traffic(first, pattern)
+    run.add_mark(c0s[3] + 4, 1 << 3)          # extra marker of lane 3 at slot 4
+    run.add_mark(c0s[6] - 2, 1 << 6)          # lane 6 one slot early once
+    run.wait_until(c0s[8])
+    run.status_read(c0s[8])
+
+    # core reset, then lane 7 one slot early while the others agree
+    reset_at = c0s[15] + 20
+    if run.ring_time + 10 > reset_at:
+        raise ValueError("STATUS read meets the core reset")
+    run.core_reset(reset_at, 40)
+    first = grid_marker(run, reset_at + 40 + 30)
+    others = ALL & ~(1 << 7)
+    c0s = run.traffic(first, [others] * 10)
+    for c0 in c0s:
+        run.add_mark(c0 - 2, 1 << 7)
+        for slot in range(tm.SLOTS):
+            run.set_reading(c0 - 1 + slot, 7, run.reading(7))
+
+    # quiet crossings, realign, clear errors, then a new grid
+    quiet = c0s[-1] + tm.SLOTS
+    grid = [quiet + tm.SLOTS * i for i in range(24)]
+    for c0 in grid:
+        for slot in range(tm.SLOTS):
+            run.set_pins(c0 + slot, data=tuple(run.junk() for _ in range(tm.LANES)))
+    issue = grid[1] + 20
+    run.wait_until(issue)
+    run.access(tm.register_write(tm.REG_CONTROL, 2))
+    applies = run.first_crossing_after(grid, issue + int(7 * run.ratio))
+    run.alternatives = 5
+    run.alternative_events.append(
+        lambda alternative: [tm.Event(grid[applies + alternative], "register", (tm.REG_CONTROL, 2))])
+    clear_at = grid[applies + 5] + 3
+    run.wait_until(clear_at)
+    run.access(tm.register_write(tm.REG_CONTROL, 4))
+    run.alternative_events.append(
+        lambda alternative: [tm.Event(clear_at + 60, "register", (tm.REG_CONTROL, 4))])
+    status_at = clear_at + 7 * tm.SLOTS
+    run.wait_until(status_at)
+    run.status_read(status_at)
+    first = grid_marker(run, grid[-1] + tm.SLOTS + 11)
+    if run.ring_time + 40 > first:
+        raise ValueError("new grid too early")
+    c0s = run.traffic(first, [ALL] * 8)
+    run.idle(c0s[-1] + 60 - len(run.pins))
+    return run
+
+
+def case_reset_core():
+    run = Run("reset_core", 707)
+    rng = run.rng
+    standard_setup(run, codes=4, mask=1 << 10)
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16)
+    c0s = run.traffic(first, [ALL] * 20)
+
+    # a LUT write that waits, dropped by the core reset
+    run.wait_until(c0s[2])
+    lane = 4
+    reply, _ = run.access(tm.lut_write(lane, run.codes[lane][0], lut_word(rng, 3000)))
+    assert reply[3] == tm.STATUS_PENDING
+    run.status_read(c0s[2], pending=1)
+    run.target.pending = None
+
+    # the core is cleared on a link edge in the middle of frame 17
+    clear = c0s[17] + tm.WORD0_DELAY + 10
+    fall = clear - tm.CLEAR_EDGE
+    length = 300
+    if run.ring_time + 20 > fall:
+        raise ValueError("reset too early for the ring")
+    run.core_reset(fall, length)
+    run.wait_until(fall + 40)
+    reply, _ = run.access(tm.register_write(tm.REG_THR_MIN, 5), core_in_reset=True)
+    if run.ring_time + 20 > fall + length:
+        raise ValueError("reset too short for the ring access")
+    assert reply[3] == tm.STATUS_ERROR
+
+    # markers in the first cycle after release are ignored
+    rise = fall + length
+    run.add_mark(rise, ALL)
+    for slot in range(tm.SLOTS):
+        run.set_pins(rise + slot, data=tuple(run.junk() for _ in range(tm.LANES)))
+    first = grid_marker(run, rise + 41)
+    c0s = run.traffic(first, [ALL] * 7)
+    run.idle(c0s[-1] + 60 - len(run.pins))
+    run.wait_until(c0s[4])
+    run.status_read(c0s[4])
+    run.read_register(tm.REG_THR_MIN)
+    run.read_register(tm.REG_LANE_MASK)
+    return run
+
+
+def link_release(run, target):
+    """Latest rise cycle for which the link domain works from the link edge `target`."""
+    for rise in range(target, target - 20, -1):
+        edge = rise + 1
+        while (edge - run.link_phase) % 2:
+            edge += 1
+        if edge + 2 * (tm.WORK_EDGE - 1) == target:
+            return rise
+    raise ValueError("no release cycle")
+
+
+def case_reset_link():
+    run = Run("reset_link", 808)
+    standard_setup(run, codes=4)
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16)
+    c0s = run.traffic(first, [ALL] * 20)
+    word0 = [c0 + tm.WORD0_DELAY for c0 in c0s]
+
+    # short reset in frame 3, released so that the link works exactly at word 0 of frame 5
+    fall = word0[3] + 7
+    rise = link_release(run, word0[5])
+    run.link_reset(fall, rise - fall)
+
+    # long reset in frame 8, released one link edge too late for word 0 of frame 16
+    fall = word0[8] + 12
+    rise = link_release(run, word0[16] + 2)
+    run.link_reset(fall, rise - fall)
+    run.wait_until(fall + 30)
+    run.status_read(fall + 30)
+    run.idle(c0s[-1] + 60 - len(run.pins))
+    return run
+
+
+def case_reset_ring():
+    run = Run("reset_ring", 909)
+    rng = run.rng
+    standard_setup(run, codes=4, mask=(1 << 1) | (1 << 10), pages=(0, 1))
+    run.setup_write(tm.REG_CONTROL, 1)
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16)
+    lane = 6
+    gap = 18
+    pattern = [ALL] * 50
+    pattern[gap] = ALL & ~(1 << lane)
+    c0s = run.traffic(first, pattern)
+    run.idle(c0s[-1] + 60 - len(run.pins))
+
+    # a LUT write that waits on lane 6
+    run.wait_until(c0s[2])
+    reply, _ = run.access(tm.lut_write(lane, run.codes[lane][0], lut_word(rng, 3000)))
+    assert reply[3] == tm.STATUS_PENDING
+    run.status_read(c0s[2], pending=1)
+
+    # ring reset in mid-crossing clears the configuration and drops the waiting access
+    issue = c0s[gap - 3] + 5
+    run.wait_until(issue)
+    run.ring_reset(6)
+    run.events.append(tm.Event(issue + 9, "ring_reset"))
+    run.silent(tm.register_write(tm.REG_LANE_MASK, ALL))
+    run.ring_idle(2)
+    run.read_register(tm.REG_LANE_MASK)
+    run.read_register(tm.REG_CONTROL)
+    run.status_read(issue + 40)
+
+    # ring reset released in mid-packet of a 12-byte packet bound downstream
+    issue = c0s[run.first_crossing_after(c0s, int(run.ring_time)) + 1]
+    run.wait_until(issue)
+    packet = tm.lut_write(2, 9, rng.getrandbits(64), hop=1) + [0x00]
+    packet[8:12] = [0x01, 0x00, 0x10, 0x00]
+    for byte in packet[:4]:
+        run.ring_line(KIND_BYTE, 0, byte)
+    run.ring_reset(4)
+    run.silent(packet[4:], cycles=40)
+    run.events.append(tm.Event(issue + 30, "ring_reset"))
+    run.ring_idle(2)
+    run.read_register(tm.REG_ID)
+
+    # cut and overlong packets are discarded
+    run.silent(tm.register_write(tm.REG_LANE_MASK, 0x0F0), cut=4)
+    run.silent(tm.lut_write(3, run.codes[3][0], 0), cut=8)
+    run.silent(tm.register_write(tm.REG_LANE_MASK, 0x00F) + [0x55])
+    run.silent(tm.register_read(tm.REG_ID) + [0x00])
+    run.read_register(tm.REG_LANE_MASK)
+    run.status_read(issue + 60)
+    return run
+
+
+def random_case(name, seed, link_phase, segments, crossings):
+    run = Run(name, seed, link_phase=link_phase)
+    rng = run.rng
+    standard_setup(run, codes=5, scale=rng.choice((2000, 12000)), mask=rng.getrandbits(12) & rng.getrandbits(12),
+                   pages=(0, 1))
+    for segment in range(segments):
+        if segment:
+            fall = len(run.pins) + 5
+            length = 12 + rng.randrange(20)
+            run.core_reset(fall, length)
+            run.idle(30)
+            run.hold()
+            run.wait_until(fall + length + 10)
+            run.setup_write(tm.REG_LANE_MASK, rng.getrandbits(12) & rng.getrandbits(12))
+            run.setup_write(tm.REG_CONTROL, rng.randrange(2))
+            thresholds(rng, run, rng.choice((6000, 40000)))
+            for lane in rng.sample(range(tm.LANES), 4):
+                run.setup_write(tm.REG_WINDOW + lane, window_word(rng))
+                code = rng.choice([c for c in range(256) if c not in run.codes[lane]])
+                run.setup_lut(lane, code, lut_word(rng, 8000))
+        else:
+            run.setup_write(tm.REG_CONTROL, 1)
+        run.sync()
+        first = grid_marker(run, len(run.pins) + 16 + rng.randrange(28))
+        pattern = [ALL]
+        for _ in range(crossings):
+            if rng.random() < 0.15:
+                pattern.append(0)
+            else:
+                pattern.append(sum(1 << l for l in range(tm.LANES) if rng.random() < 0.85))
+        c0s = run.traffic(first, pattern)
+        run.idle(c0s[-1] + 60 - len(run.pins))
+    return run
+
+
+def case_random_1():
+    return random_case("random_1", 1111, 0, 2, 80)
+
+
+def case_random_2():
+    return random_case("random_2", 2222, 1, 3, 60)
+
+
+CASES = [case_workload, case_phase_other, case_empty_masked, case_config_change, case_ring_access,
+         case_align, case_reset_core, case_reset_link, case_reset_ring, case_random_1, case_random_2]
+
+
+def main():
+    names = sys.argv[1:]
+    for make in CASES:
+        if names and make.__name__[len("case_"):] not in names:
+            continue
+        run = make()
+        results, streams = run.write()
+        frames = sum(len(r.frames) for r in results[:1])
+        print(f"{run.name:13s} cycles {len(run.pins):6d}  ring lines {len(run.ring) + 1:5d}  "
+              f"alternatives {len(streams)}  frames {frames}")
+
+
+if __name__ == "__main__":
+    main()

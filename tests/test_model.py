@@ -1,0 +1,374 @@
+import os
+import random
+import sys
+import zlib
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import tpg_model as tm  # noqa: E402
+
+
+# CRC-32
+
+def crc_bitwise(bits, count):
+    """Shift register over `count` bits of an integer, highest bit first."""
+    crc = 0xFFFFFFFF
+    for position in range(count - 1, -1, -1):
+        feedback = ((crc >> 31) ^ (bits >> position)) & 1
+        crc = (crc << 1) & 0xFFFFFFFF
+        if feedback:
+            crc ^= 0x04C11DB7
+    return crc
+
+
+def reflect(value, width):
+    return int(f"{value:0{width}b}"[::-1], 2)
+
+
+def crc_through_zlib(data):
+    """The same CRC from zlib, which reflects input and output and inverts the result."""
+    mirrored = bytes(reflect(byte, 8) for byte in data)
+    return reflect(zlib.crc32(mirrored) ^ 0xFFFFFFFF, 32)
+
+
+def test_crc_check_value():
+    assert tm.crc32_bytes(b"123456789") == 0x0376E6E7
+
+
+@pytest.mark.parametrize("seed", range(5))
+def test_crc_matches_bitwise_and_zlib(seed):
+    rng = random.Random(seed)
+    data = bytes(rng.randrange(256) for _ in range(rng.randrange(1, 300)))
+    expected = crc_bitwise(int.from_bytes(data, "big"), 8 * len(data))
+    assert tm.crc32_bytes(data) == expected
+    assert crc_through_zlib(data) == expected
+
+
+def test_frame_crc_covers_words_0_to_12_and_low_96_bits_of_word_13():
+    rng = random.Random(7)
+    words = [rng.getrandbits(160) for _ in range(14)]
+    stream = 0
+    for word in words[:13]:
+        stream = (stream << 160) | word
+    stream = (stream << 96) | (words[13] & ((1 << 96) - 1))
+    assert tm.frame_crc(words) == crc_bitwise(stream, 13 * 160 + 96)
+    changed = list(words)
+    changed[13] ^= 1 << 130
+    assert tm.frame_crc(changed) == tm.frame_crc(words)
+
+
+def test_frame_layout():
+    towers = [(i * 37) & 0xFFFF for i in range(tm.TOWERS)]
+    entries = [(i + 1) * 0x1001 & 0x7FFFFF for i in range(tm.LIST_LENGTH)]
+    header = tm.header_word(5, True, False, 1, False, True)
+    words = tm.frame_words(towers, header, entries)
+    assert header == 0xBC | (5 << 8) | (1 << 20) | (1 << 22) | (1 << 24)
+    assert (words[0] >> 96) & 0xFFFFFFFF == header
+    assert words[0] & 0xFFFF == towers[0]
+    assert (words[0] >> 48) & 0xFFFF == towers[3]
+    assert (words[2] >> 80) & 0xFFFF == towers[3 * 5 + 2]
+    assert (words[1] >> 96) & 0x7FFFFF == entries[0]
+    assert (words[1] >> 119) & 0x7FFFFF == entries[1]
+    assert (words[12] >> 119) & 0x7FFFFF == entries[23]
+    assert words[13] >> 96 == tm.frame_crc(words)
+    for word in words[1:13]:
+        assert word >> 142 == 0
+    assert words[0] >> 128 == 0
+
+
+# LINEARIZATION AND GEOMETRY
+
+def test_capacitor_selects_curve_and_windows_are_inclusive():
+    lut_word = 0x4444_3333_2222_1111
+    window = 3 | (7 << 8) | (7 << 16) | (9 << 24)
+    for capacitor, energy in enumerate((0x1111, 0x2222, 0x3333, 0x4444)):
+        assert tm.linearize(tm.make_reading(5, 0, capacitor), lut_word, window) & 0xFFFF == energy
+    flags = {tdc: tm.linearize(tm.make_reading(5, tdc, 0), lut_word, window) >> 16 for tdc in range(12)}
+    assert [flags[t] for t in range(12)] == [0, 0, 0, 1, 1, 1, 1, 3, 2, 2, 0, 0]
+
+
+def test_previous_slot_reads_zero_at_slot_0_and_high_codes_read_zero():
+    current = [100 + l for l in range(12)]
+    previous = [200 + l for l in range(12)]
+    selects = [0, 11, 12, 23, 24, 31] + [30] * 18
+    assert tm.route_positions(selects, current, previous, 5)[:6] == [100, 111, 200, 211, 0, 0]
+    assert tm.route_positions(selects, current, previous, 0)[:6] == [100, 111, 0, 0, 0, 0]
+
+
+def test_map_word_round_trip():
+    rng = random.Random(3)
+    selects = [rng.randrange(32) for _ in range(24)]
+    word = tm.make_map_word(selects, [1, 7, 0], [1, 0, 1], unused=rng.getrandbits(124))
+    assert tm.decode_map_word(word) == (selects, [1, 7, 0], [1, 0, 1])
+
+
+# TOWER BUILDER
+
+def word(energy, prompt=False, delayed=False):
+    return energy | (int(prompt) << 16) | (int(delayed) << 17)
+
+
+def test_tower_sums_and_fine_grain_bits():
+    settings = tm.Settings(et_shift=2, thr_min=100, thr_prompt=50, thr_delayed=60,
+                           f_deep=128, f_low=200, f_delayed=64)
+    words = [word(40, prompt=True), word(60), word(100, delayed=True), word(0)] + [0] * 4
+    tower = tm.build_tower(words, 2, 1, settings)
+    # shallow 100, deep 100, total 200, prompt 40, delayed 100
+    assert tower & 0x3FF == 50
+    fg = tower >> 10
+    assert fg & 1                         # 200 > 100
+    assert fg >> 1 & 1                    # 256 * 100 >= 128 * 200
+    assert fg >> 2 & 1                    # 256 * 100 <= 200 * 200
+    assert not fg >> 3 & 1                # prompt 40 is not above 50
+    assert fg >> 4 & 1                    # delayed 100 > 60
+    assert fg >> 5 & 1                    # 256 * 100 >= 64 * 200
+
+
+def test_fine_grain_bits_need_fg0_and_compares_are_exact():
+    settings = tm.Settings(thr_min=200, f_deep=128)
+    words = [word(100), word(100)] + [0] * 6
+    assert tm.build_tower(words, 1, 1, settings) >> 10 == 0      # total 200 is not above 200
+    settings = tm.Settings(thr_min=199, f_deep=128)
+    assert tm.build_tower(words, 1, 1, settings) >> 10 & 0b11 == 0b11   # 256 * 100 == 128 * 200
+
+
+def test_saturation_and_enable():
+    settings = tm.Settings(et_shift=0)
+    words = [word(0xFFFF)] * 8
+    assert tm.build_tower(words, 0, 1, settings) & 0x3FF == 1023
+    assert tm.compress(8 * 0xFFFF, 7) == 1023
+    assert tm.compress(1023 << 3, 3) == 1023
+    assert tm.compress(1024 << 3, 3) == 1023
+    assert tm.compress(7, 3) == 0
+    assert tm.build_tower(words, 0, 0, settings) == 0
+
+
+# SORTER
+
+def test_sort_tie_rule_and_et_zero():
+    towers = [0] * tm.TOWERS
+    towers[10] = 5 | (3 << 10)
+    towers[4] = 5
+    towers[50] = 9
+    towers[60] = 0 | (0x3F << 10)         # ET 0 with fine-grain bits never enters
+    entries = tm.sort_towers(towers)
+    assert entries[0] == 50 | (9 << 7)
+    assert entries[1] == 4 | (5 << 7)
+    assert entries[2] == 10 | (5 << 7) | (3 << 17)
+    assert entries[3:] == [0] * 21
+
+
+def test_sort_keeps_24_highest():
+    towers = [((i * 7) % 50) + 1 for i in range(tm.TOWERS)]
+    entries = tm.sort_towers(towers)
+    ranked = sorted(range(tm.TOWERS), key=lambda i: (-towers[i], i))[:24]
+    assert [e & 0x7F for e in entries] == ranked
+    assert all((entries[i] >> 7) & 0x3FF >= (entries[i + 1] >> 7) & 0x3FF for i in range(23))
+
+
+# RING
+
+def test_request_encoding():
+    assert tm.register_write(0x02, 0x00000ABC) == [0, 0x00, 0x02, 0, 0, 0x0A, 0xBC]
+    assert tm.register_read(0x03, hop=2) == [2, 0x10, 0x03]
+    packet = tm.lut_write(11, 0x80, 0x0102030405060708)
+    assert packet[:3] == [0, 0x2B, 0x80] and packet[3:] == [1, 2, 3, 4, 5, 6, 7, 8]
+    assert len(tm.map_write(63, 1)) == 35 and tm.map_write(63, 1)[-1] == 1
+    assert tm.lut_read(4, 9) == [0, 0x34, 9]
+    assert tm.map_read(40) == [0, 0x50, 40]
+    for opcode, length in tm.REQUEST_LENGTH.items():
+        assert len(tm.request(0, opcode, 0, 0, bytes(length - 3))) == length
+
+
+def test_responses_and_forwarding():
+    packet = tm.register_read(tm.REG_ID)
+    assert tm.response(packet, 0, tm.ID_VALUE) == [0, 0x90, 0, 0, 0x54, 0x50, 0x47, 0x51]
+    assert tm.forwarded(tm.register_read(1, hop=3)) == [2, 0x10, 1]
+    assert tm.forwarded(tm.register_read(1)) is None
+    reply = tm.response(tm.lut_write(3, 1, 0), tm.STATUS_PENDING)
+    assert reply == [0, 0xA3, 1, 1]
+    assert tm.forwarded(reply) == reply
+    assert tm.forwarded([4] + reply[1:]) == [4] + reply[1:]
+
+
+def test_config_target_statuses():
+    target = tm.ConfigTarget()
+    assert target.access(tm.register_write(tm.REG_ET_SHIFT, 0xFFFFFFFF))[0][3] == tm.STATUS_DONE
+    assert target.access(tm.register_read(tm.REG_ET_SHIFT))[0][4:] == [0, 0, 0, 7]
+    assert target.access(tm.request(0, 6, 0, 0))[0][3] == tm.STATUS_ERROR
+    assert target.access(tm.lut_write(12, 0, 0))[0] == [0, 0xAC, 0, tm.STATUS_ERROR]
+    assert target.access(tm.map_write(64, 0))[0][3] == tm.STATUS_ERROR
+    assert target.access(tm.register_write(0x09, 1))[0][3] == tm.STATUS_ERROR
+    assert target.access(tm.register_write(tm.REG_LANE_MASK, 1), core_in_reset=True)[0][3] == tm.STATUS_ERROR
+    assert target.access(tm.lut_write(1, 2, 0xAB))[0][3] == tm.STATUS_PENDING
+    assert target.access(tm.map_read(3))[0][3] == tm.STATUS_BUSY
+    assert target.access(tm.register_write(tm.REG_LANE_MASK, 2))[0][3] == tm.STATUS_DONE
+    target.perform()
+    assert target.access(tm.lut_read(1, 2))[0][3] == tm.STATUS_PENDING
+    target.perform()
+    assert target.register_value(tm.REG_READBACK) == 0xAB
+
+
+# CYCLE MODEL
+
+LANE_CODE = 7
+
+
+def setup_events():
+    events = [tm.Event(0, "lut", (lane, LANE_CODE, 0x0004_0003_0002_0001 * (lane + 1)))
+              for lane in range(tm.LANES)]
+    selects = list(range(12)) + list(range(12, 24))
+    events += [tm.Event(0, "map", (slot, tm.make_map_word(selects, [4, 4, 4], [1, 1, 1])))
+               for slot in range(tm.SLOTS)]
+    return events
+
+
+def stim(length, markers, reset_release=8, core_resets=(), link_resets=()):
+    pins = []
+    for cycle in range(length):
+        core = int(cycle >= reset_release and not any(a <= cycle < b for a, b in core_resets))
+        link = int(cycle >= reset_release and not any(a <= cycle < b for a, b in link_resets))
+        data = tuple(tm.make_reading(LANE_CODE, cycle % 64, cycle % 4) for _ in range(tm.LANES))
+        pins.append(tm.Pins(core, link, markers.get(cycle, 0), data))
+    return pins
+
+
+def aligned_t0(result):
+    return [epoch.t0 for epoch in result.epochs]
+
+
+def test_alignment_lane_one_slot_early_loses_the_vote():
+    markers = {99: 1 << 7, 100: 0xFFF & ~(1 << 7)}
+    result = tm.simulate(stim(300, markers), 0, setup_events())
+    assert aligned_t0(result) == [100]
+    assert result.epochs[0].decision == 114
+
+
+def test_alignment_with_five_lanes():
+    markers = {101: 0b000000011111}
+    assert aligned_t0(tm.simulate(stim(300, markers), 0, setup_events())) == [101]
+
+
+def test_masked_lanes_never_align():
+    markers = {c: 0xFFF for c in range(41, 300, 28)}
+    events = setup_events() + [tm.Event(0, "register", (tm.REG_LANE_MASK, 0xFFF))]
+    result = tm.simulate(stim(400, markers), 0, events)
+    assert result.epochs == []
+    assert all(value in (None, 0) for value in result.link_data)
+
+
+def test_markers_during_reset_are_ignored():
+    markers = {c: 0xFFF for c in range(9, 400, 28)}
+    result = tm.simulate(stim(400, markers, reset_release=20), 0, setup_events())
+    assert aligned_t0(result)[0] == 37
+
+
+def frame_marks(first_marker, count):
+    return {first_marker + 28 * k: 0xFFF for k in range(count)}
+
+
+def test_word_timing_in_both_phases():
+    for phase, shift in ((0, 0), (1, 1)):
+        result = tm.simulate(stim(400, frame_marks(41, 8)), phase, setup_events())
+        c0, number, words, first = result.frames[0]
+        assert (c0, number) == (70, 0)
+        assert first == c0 + 14 + shift
+        for w in range(14):
+            assert result.link_data[first + 2 * w] == words[w]
+            assert result.link_data[first + 2 * w + 1] == words[w]
+        assert result.link_data[first - 1] == 0
+        header = words[0] >> 96
+        assert header >> 23 & 1 == shift
+        assert header >> 20 & 1 == 1 and header >> 21 & 1 == 0
+
+
+def test_link_reset_sends_frames_whole_or_not_at_all():
+    # frames start at 84, 112, 140, 168 and 196
+    result = tm.simulate(stim(600, frame_marks(41, 14), link_resets=((120, 159),)), 0, setup_events())
+    window = result.link_windows[1]
+    assert (window.clear, window.work) == (126, 168)
+    starts = {first: words for _, _, words, first in result.frames}
+    assert result.link_data[125] == starts[112][6]
+    assert all(result.link_data[c] == 0 for c in range(126, 168))
+    assert [result.link_data[168 + 2 * w] for w in range(14)] == starts[168]
+
+    # one link edge later the frame at 168 is not started
+    result = tm.simulate(stim(600, frame_marks(41, 14), link_resets=((120, 161),)), 0, setup_events())
+    assert result.link_windows[1].work == 170
+    assert all(result.link_data[c] == 0 for c in range(126, 196))
+    assert result.link_data[196] == starts[196][0]
+
+
+def test_core_reset_clears_from_the_next_link_edge():
+    result = tm.simulate(stim(600, frame_marks(41, 14), core_resets=((150, 200),)), 0, setup_events())
+    clear = result.core_windows[1].clear
+    assert clear == 153
+    starts = {first: words for _, _, words, first in result.frames}
+    assert result.link_data[153] == starts[140][6]
+    assert result.link_data[154] == 0
+    assert result.epochs[0].drop == 153
+
+
+def test_configuration_applies_per_crossing():
+    markers = frame_marks(41, 8)
+    base = setup_events()
+    change = [tm.Event(126, "register", (tm.REG_ET_SHIFT, 3))]
+    before = tm.simulate(stim(400, markers), 0, base)
+    after = tm.simulate(stim(400, markers), 0, base + change)
+    crossings_before = before.epochs[0].crossings
+    crossings_after = after.epochs[0].crossings
+    assert crossings_after[2].towers == crossings_before[2].towers
+    assert crossings_after[3].settings.et_shift == 3
+    assert crossings_after[3].towers != crossings_before[3].towers
+
+
+def test_wrong_slot_marker_empties_the_lane_in_the_next_crossing():
+    markers = frame_marks(41, 8)
+    markers[41 + 28 * 3 + 5] = 1 << 2
+    result = tm.simulate(stim(400, markers), 0, setup_events())
+    lanes = [c.lanes for c in result.epochs[0].crossings]
+    assert lanes[3] == 0xFFF and lanes[4] == 0xFFF & ~(1 << 2) and lanes[5] == 0xFFF
+    assert [(e.edge, e.lane) for e in result.errors] == [(41 + 28 * 3 + 5 + 2, 2)]
+
+
+# CASE FILES
+
+CASES = os.path.join(ROOT, "tests", "cases")
+RUNS = ["workload", "phase_other", "empty_masked", "config_change", "ring_access", "align",
+        "reset_core", "reset_link", "reset_ring", "random_1", "random_2"]
+
+
+@pytest.mark.parametrize("run", RUNS)
+def test_case_files_follow_the_vector_format(run):
+    folder = os.path.join(CASES, run)
+    if not os.path.isdir(folder):
+        pytest.fail(f"{folder} is missing: run python3 model/gen_cases.py")
+
+    def lines(name, digits):
+        with open(os.path.join(folder, name)) as handle:
+            text = handle.read().split("\n")
+        assert text[-1] == ""
+        for line in text[:-1]:
+            assert len(line) == digits and all(ch in "0123456789abcdefx" for ch in line)
+        return text[:-1]
+
+    meta = [int(line, 16) for line in lines("meta.hex", 8)]
+    stim_lines = lines("stim.hex", 56)
+    expect = lines("expect.hex", 44)
+    ring = lines("ring.hex", 12)
+    assert len(meta) == 8 and meta[0] == len(stim_lines) and meta[4] == len(ring)
+    cycles = sum((int(line, 16) >> 208 & 0x7FFF) + 1 for line in stim_lines)
+    assert meta[5] == cycles
+    assert meta[3] >= 2000 and meta[2] in (0, 1)
+    total = 0
+    blocks = 0
+    for line in expect:
+        assert line[0] in "01234567"
+        total += int(line[:4], 16) + 1
+        if total == cycles:
+            blocks += 1
+            total = 0
+    assert total == 0 and blocks == meta[1]
+    assert int(ring[-1], 16) >> 44 == 15
