@@ -114,8 +114,8 @@ mask, window, threshold or page write            applies to the first crossing w
 during a crossing                                after the write completes, in all its stages; the crossing in
                                                  progress is unchanged
 write of ``CONTROL[2]`` with a new error         the new error stays set
-marker of an unmasked lane on a slot other       sticky error bit of the lane; the lane is empty in the next
-than 27, after alignment                         crossing; other lanes are unaffected
+marker of an unmasked lane on a slot other       sticky error bit of the lane, and nothing else; a lane with no
+than 27, after alignment                         marker at slot 27 is empty in the next crossing
 marker of a masked lane                          ignored
 ring write to a register the core is reading     the core uses the old value until the next crossing boundary
 rst_core_n alone in mid-traffic                  frames stop (``link_data`` zero from the next link edge after

@@ -292,8 +292,9 @@ five lanes of data out of twelve still align. A lane one slot early loses the
 vote to the others.
 
 Once aligned, the counter runs free. A marker of an unmasked lane in any slot
-but 27 sets that lane's sticky alignment error bit, and the lane is taken as
-empty in the crossing that follows, since it sent no marker at slot 27. The
+but 27 sets that lane's sticky alignment error bit and is otherwise ignored.
+A lane whose marker moved to another slot sent none at slot 27, so it is
+taken as empty in the crossing that follows. The
 counter aligns again only after a core reset or a write of ``CONTROL[1]``.
 That write drops alignment at once: no data crossing starts after it, frames
 already started are completed, and the search above starts again from the

@@ -65,7 +65,7 @@ HEADER_LOAD = 13            # FRM loads word 0 on the edge that starts c0 + 13 (
 ERROR_SET_DELAY = 2         # sticky error set at the edge two after the marker's own cycle
 REGISTER_READ_ERROR_DATA = True   # a refused register read still carries four data bytes
 REALIGN_KEEPS_STARTED = True      # a realign write completes the frames of crossings already started
-WRONG_SLOT_EMPTIES_NEXT = True    # a wrong-slot marker empties the lane next crossing, marker at 27 or not
+WRONG_SLOT_EMPTIES_NEXT = False   # a wrong-slot marker only sets the sticky error
 CLEAR_KEEPS_SAME_CROSSING = True  # a CONTROL[2] write leaves errors of its own crossing set
 
 

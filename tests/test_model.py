@@ -324,12 +324,12 @@ def test_configuration_applies_per_crossing():
     assert crossings_after[3].towers != crossings_before[3].towers
 
 
-def test_wrong_slot_marker_empties_the_lane_in_the_next_crossing():
+def test_wrong_slot_marker_sets_the_error_and_keeps_the_lane():
     markers = frame_marks(41, 8)
     markers[41 + 28 * 3 + 5] = 1 << 2
     result = tm.simulate(stim(400, markers), 0, setup_events())
     lanes = [c.lanes for c in result.epochs[0].crossings]
-    assert lanes[3] == 0xFFF and lanes[4] == 0xFFF & ~(1 << 2) and lanes[5] == 0xFFF
+    assert lanes[3] == 0xFFF and lanes[4] == 0xFFF and lanes[5] == 0xFFF
     assert [(e.edge, e.lane) for e in result.errors] == [(41 + 28 * 3 + 5 + 2, 2)]
 
 
