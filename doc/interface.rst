@@ -84,8 +84,12 @@ address  name          access  fields
                                a LUT read fills k = 0 and 1
 =======  ============  ======  ============================================================
 
-``CONTROL[0]`` and every register from 0x02 and 0x04 to 0x1B take effect at a
-crossing boundary, as the specification says. The sticky bits of ``STATUS``
+``CONTROL[0]`` and every register from 0x02 and 0x04 to 0x1B take effect in
+each stage when slot 0 of a crossing reaches the stage that reads them, at the
+edges given under Configuration changes in :doc:`specification`. The windows
+are held in the lanes and the thresholds, fractions and ET shift in the tower
+builder, and a write to one of them completes one core edge later than a write
+to ``CONTROL`` or ``LANE_MASK``. The sticky bits of ``STATUS``
 and ``READBACK`` are cleared by a core reset, a ring reset or a write of
 ``CONTROL[2]``, and a write of ``CONTROL[2]`` in the same crossing as a new
 error leaves that error set. The ring reset reaches the core registers
@@ -110,14 +114,15 @@ ring access to LUT l while lane l has data       waits; performed at the first e
 ring access to the map during a data crossing    the same, at the first edge with no map read of a data crossing
 second SRAM access while one is pending          refused with status busy; nothing is written
 register access while an SRAM access is pending  performed at once (a mask write that frees the SRAM included)
-mask, window, threshold or page write            applies to the first crossing whose slot-27 marker is captured
-during a crossing                                after the write completes, in all its stages; the crossing in
-                                                 progress is unchanged
+mask, window, threshold or page write            applies in each stage to the first crossing whose slot 0
+during a crossing                                reaches that stage after the write completes; no crossing
+                                                 sees two values of one setting
 write of ``CONTROL[2]`` with a new error         the new error stays set
 marker of an unmasked lane on a slot other       sticky error bit of the lane, and nothing else; a lane with no
 than 27, after alignment                         marker at slot 27 is empty in the next crossing
 marker of a masked lane                          ignored
-ring write to a register the core is reading     the core uses the old value until the next crossing boundary
+ring write to a register the core is reading     the core uses the old value until slot 0 of the next crossing
+                                                 reaches the stage that reads it
 rst_core_n alone in mid-traffic                  frames stop (``link_data`` zero from the next link edge after
                                                  the core is cleared); configuration and SRAMs kept; ring
                                                  accesses to the core answer error; after release the counter
@@ -126,9 +131,9 @@ lane input in the first cycle after rst_core_n   ignored until the fifth core ed
 rises                                            as the first cycle of the alignment search
 rst_link_n alone in mid-traffic                  ``link_data`` zero; the core runs on; frames restart whole at
                                                  the first word 0 after the link domain works
-rst_ring_n alone in mid-traffic                  packet in flight discarded; configuration cleared (it takes
-                                                 effect at the next crossing boundary); a pending SRAM access
-                                                 dropped with nothing written; frames continue
+rst_ring_n alone in mid-traffic                  packet in flight discarded; configuration cleared, which takes
+                                                 effect like a write of 0 to every register; a pending SRAM
+                                                 access dropped with nothing written; frames continue
 ring packet starting in the first cycle after    discarded whole, since no low cycle came after the release;
 rst_ring_n rises                                 the next packet after a low cycle is taken
 ring packet cut by the upstream node's reset     discarded by every node with no access and no response

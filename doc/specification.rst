@@ -45,20 +45,22 @@ crossing.
 Units
 -----
 
-========================  ===========  ==============================================================
+========================  ===========  ==========================================================================
 unit                      region       function
-========================  ===========  ==============================================================
-lane_linearizer (x12)     lane0..11    input register, LUT read, curve select, TDC window flags
+========================  ===========  ==========================================================================
+lane_linearizer (x12)     lane0..11    ``WINDOW_l``, input register, LUT read, curve select, TDC window flags
 lut_sram (x12)            lane0..11    wrapper of fakeram_256x64
 slot_control              control      alignment, slot counter, crossing flags, gate enables
 geometry_crossbar         crossbar     current and previous slot words, map read, 24:1 selection
 map_sram                  crossbar     wrapper of fakeram7_64x256
-tower_builder             tower        sums, fraction products, thresholds, compression
+tower_builder             tower        threshold, fraction and ET shift registers, sums, fraction products,
+                                       thresholds, compression
 tower_sorter              sorter       presort, one-cycle insert, completed list
 link_framer               framer       link words, header, CRC-32, core-to-link hand-off
 ring_node                 ring         packet decode on clk_ring, handshake into clk_core
-config_regs               control      configuration registers and the SRAM access arbiter
-========================  ===========  ==============================================================
+config_regs               control      mask, page, status, register decode and the SRAM access arbiter; the
+                                       SRAM access buffer and ``READBACK`` are on the crossbar clock
+========================  ===========  ==========================================================================
 
 The size parameter ``TOWERS_PER_CYCLE`` is 3. It is the only value that gives
 84 towers per crossing and the 1,960-bit frame below, and everything here is
@@ -247,8 +249,13 @@ regions' clocks in empty crossings and for masked lanes. The framer, the
 control logic and the ring node are not gated. Each region's enable covers
 every edge of a crossing, from its earliest access to its last register, and
 is the OR of the crossing flags of those stages, of a ring access to a
-resource in the region, and of the domain reset (so that synchronous reset
-acts on gated registers). In mode ``shift`` ``scan_en`` forces every gate open.
+resource in the region, and of the core and configuration resets (so that
+synchronous reset acts on gated registers). The settings are resources of the
+regions that read them (the windows of the lanes, and the thresholds,
+fractions and ET shift of the tower builder). The crossbar clock also carries
+the SRAM access buffer and ``READBACK``. A register write, a buffer load or a
+``READBACK`` load therefore opens its region's gate for one edge. In mode
+``shift`` ``scan_en`` forces every gate open.
 
 ===========  ===============================================  ======================
 region       edges it must pass for crossing N                 first enable
@@ -307,13 +314,30 @@ lane does.
 Configuration changes
 ---------------------
 
-The masks, windows, thresholds, fractions, ET shift and map page take effect
-at a crossing boundary. A write that has completed in the core before the
-first edge of crossing N's input (the edge that captures its marker at slot
-27, the start of c0) applies to all of crossing N in every stage, and a later
-one to crossing N+1. Each stage switches when slot 0 of the crossing reaches
-it, so the end of crossing N-1 in later stages still uses N-1's settings. The
+Each setting is held in one register, and every stage that reads it keeps its
+own copy, which switches at the edge at which that stage takes slot 0 of a
+crossing. A write that has completed in the core before that edge of crossing
+N applies to all of crossing N in that stage, and a later one to crossing N+1.
+The end of crossing N-1 in later stages still uses N-1's settings, and the
 list of crossing N-1, sent in frame N, is the one built with N-1's settings.
+
+The copies of crossing N switch at these edges:
+
+==========================================  =======  =========================================================
+setting                                     cycle    the edge that starts the cycle
+==========================================  =======  =========================================================
+LANE_MASK, CONTROL[0] (map page)            c0       captures the slot-27 marker that opens crossing N
+WINDOW_l                                    c0 + 1   captures slot 0 into IN, whose TDC is tested
+FRACTIONS                                   c0 + 8   brings slot 0 into TS2, from which the fraction products
+                                                     are formed
+THR_MIN, THR_PROMPT, THR_DELAYED, ET_SHIFT  c0 + 9   brings slot 0 into TS3, from which TQ compares and
+                                                     compresses
+==========================================  =======  =========================================================
+
+A write that completes between c0 and c0 + 9 can therefore apply to crossing N
+in the tower builder and only from crossing N+1 at the input. A ring reset acts
+as a write of 0 to every register, completed at the third core edge after
+``rst_ring_n`` falls.
 
 SRAM access
 -----------

@@ -731,8 +731,9 @@ def case_reset_ring():
     assert reply[3] == tm.STATUS_PENDING
     run.status_read(c0s[2], pending=1)
 
-    # ring reset in mid-crossing clears the configuration and drops the waiting access
-    issue = c0s[gap - 3] + 5
+    # ring reset in mid-crossing clears the configuration and drops the waiting access; it is
+    # issued after the tower settings of this crossing are taken, so all of it keeps the old ones
+    issue = c0s[gap - 3] + 12
     run.wait_until(issue)
     run.ring_reset(6)
     run.events.append(tm.Event(issue + 9, "ring_reset"))

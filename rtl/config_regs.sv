@@ -1,6 +1,7 @@
-// Configuration registers, crossing snapshot, status bits and SRAM access arbiter on the ungated core clock.
+// Configuration registers, crossing snapshot, status bits and SRAM access arbiter.
 module config_regs (
   input  logic         clk,
+  input  logic         clk_buffer,    // crossbar region clock
   input  logic         rst_core,
   input  logic         rst_config,
   input  logic         ring_req,
@@ -16,14 +17,15 @@ module config_regs (
   output logic [11:0]  cfg_mask,
   output logic [11:0]  snap_mask,
   output logic         snap_page,
-  output logic [287:0] snap_window,
-  output logic [2:0]   snap_et_shift,
-  output logic [18:0]  snap_thr_min,
-  output logic [18:0]  snap_thr_prompt,
-  output logic [18:0]  snap_thr_delayed,
-  output logic [7:0]   snap_f_deep,
-  output logic [7:0]   snap_f_low,
-  output logic [7:0]   snap_f_delayed,
+  output logic [29:0]  reg_wdata,
+  output logic [11:0]  window_write,
+  input  logic [287:0] window_value,  // lane l at [24l+23:24l]
+  output logic [4:0]   tower_write,
+  input  logic [2:0]   et_shift_value,
+  input  logic [18:0]  thr_min_value,
+  input  logic [18:0]  thr_prompt_value,
+  input  logic [18:0]  thr_delayed_value,
+  input  logic [23:0]  fractions_value,
   output logic         realign,
   input  logic         aligned,
   input  logic [11:0]  align_error_event,
@@ -39,7 +41,8 @@ module config_regs (
   output logic [7:0]   ram_addr,
   output logic [255:0] ram_wdata,
   input  logic [767:0] lut_rdata,
-  input  logic [255:0] map_rdata
+  input  logic [255:0] map_rdata,
+  output logic         buffer_enable
 );
 
   localparam logic [31:0] ID_VALUE       = 32'h5450_4751;
@@ -54,19 +57,15 @@ module config_regs (
   assign rst_status = rst_core | rst_config;
 
   // CONFIGURATION STORAGE
-  logic              page;
-  logic [11:0]       lane_mask;
-  logic [2:0]        et_shift;
-  logic [18:0]       thr_min;
-  logic [18:0]       thr_prompt;
-  logic [18:0]       thr_delayed;
-  logic [23:0]       fractions;
-  logic [11:0][23:0] window;         // {delayed_hi, delayed_lo, prompt_hi, prompt_lo}
+  // The windows live in the lanes and the tower settings in the tower
+  // builder, on their regions' clocks. Only the mask and page are kept here.
+  logic         page;
+  logic [11:0]  lane_mask;
 
   // STATUS AND READBACK
-  logic [11:0]       align_error_sticky;
-  logic              pending;
-  logic [255:0]      readback;
+  logic [11:0]  align_error_sticky;
+  logic         pending;
+  logic [255:0] readback;
 
   // HANDSHAKE FROM THE RING
   logic req_seen;
@@ -176,13 +175,13 @@ module config_regs (
     if (select_base[1]) read_value |= {31'd0, page};
     if (select_base[2]) read_value |= {20'd0, lane_mask};
     if (select_base[3]) read_value |= {4'd0, align_error_sticky, 12'd0, link_in_reset, phase_error_sticky, pending, aligned};
-    if (select_base[4]) read_value |= {29'd0, et_shift};
-    if (select_base[5]) read_value |= {13'd0, thr_min};
-    if (select_base[6]) read_value |= {13'd0, thr_prompt};
-    if (select_base[7]) read_value |= {13'd0, thr_delayed};
-    if (select_base[8]) read_value |= {8'd0, fractions};
+    if (select_base[4]) read_value |= {29'd0, et_shift_value};
+    if (select_base[5]) read_value |= {13'd0, thr_min_value};
+    if (select_base[6]) read_value |= {13'd0, thr_prompt_value};
+    if (select_base[7]) read_value |= {13'd0, thr_delayed_value};
+    if (select_base[8]) read_value |= {8'd0, fractions_value};
     for (int l = 0; l < 12; l++) begin
-      if (select_window[l]) read_value |= {2'd0, window[l][23:18], 2'd0, window[l][17:12], 2'd0, window[l][11:6], 2'd0, window[l][5:0]};
+      if (select_window[l]) read_value |= {2'd0, window_value[24*l+18 +: 6], 2'd0, window_value[24*l+12 +: 6], 2'd0, window_value[24*l+6 +: 6], 2'd0, window_value[24*l +: 6]};
     end
     for (int k = 0; k < 8; k++) begin
       if (select_readback[k]) read_value |= readback[32*k +: 32];
@@ -235,29 +234,32 @@ module config_regs (
 
   always_ff @(posedge clk) begin
     if (rst_config) begin
-      page        <= 1'b0;
-      lane_mask   <= '0;
-      et_shift    <= '0;
-      thr_min     <= '0;
-      thr_prompt  <= '0;
-      thr_delayed <= '0;
-      fractions   <= '0;
-      window      <= '0;
+      page      <= 1'b0;
+      lane_mask <= '0;
     end else if (write_enable) begin
-      if (select_base[1]) page        <= write_data[0];
-      if (select_base[2]) lane_mask   <= write_data[11:0];
-      if (select_base[4]) et_shift    <= write_data[2:0];
-      if (select_base[5]) thr_min     <= write_data[18:0];
-      if (select_base[6]) thr_prompt  <= write_data[18:0];
-      if (select_base[7]) thr_delayed <= write_data[18:0];
-      if (select_base[8]) fractions   <= write_data[23:0];
-      for (int l = 0; l < 12; l++) begin
-        if (select_window[l]) window[l] <= {write_data[29:24], write_data[21:16], write_data[13:8], write_data[5:0]};
-      end
+      if (select_base[1]) page      <= write_data[0];
+      if (select_base[2]) lane_mask <= write_data[11:0];
     end
   end
 
   assign cfg_mask = lane_mask;
+
+  // SETTING STROBES
+  // Registers in the lanes and the tower builder load at the edge after the
+  // strobe is set, one edge later than those above. The write data comes
+  // straight from the ring side, which holds it until its response has been
+  // sent, long after that edge.
+  always_ff @(posedge clk) begin
+    if (rst_status) begin
+      window_write <= '0;
+      tower_write  <= '0;
+    end else begin
+      window_write <= select_window & {12{write_enable}};
+      tower_write  <= select_base[8:4] & {5{write_enable}};
+    end
+  end
+
+  assign reg_wdata = write_data;
 
   // CONTROL PULSES
   logic clear_errors;
@@ -288,36 +290,16 @@ module config_regs (
 
   // SNAPSHOT
   // A ring reset clears the registers above but not this copy, so the crossing in
-  // flight keeps its settings and the cleared ones apply from the next boundary.
-  logic [11:0][23:0] snapshot_window;
-
+  // flight keeps its mask and page and the cleared ones apply from the next boundary.
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      snap_mask        <= '0;
-      snap_page        <= 1'b0;
-      snapshot_window  <= '0;
-      snap_et_shift    <= '0;
-      snap_thr_min     <= '0;
-      snap_thr_prompt  <= '0;
-      snap_thr_delayed <= '0;
-      snap_f_deep      <= '0;
-      snap_f_low       <= '0;
-      snap_f_delayed   <= '0;
+      snap_mask <= '0;
+      snap_page <= 1'b0;
     end else if (snap_load) begin
-      snap_mask        <= lane_mask;
-      snap_page        <= page;
-      snapshot_window  <= window;
-      snap_et_shift    <= et_shift;
-      snap_thr_min     <= thr_min;
-      snap_thr_prompt  <= thr_prompt;
-      snap_thr_delayed <= thr_delayed;
-      snap_f_deep      <= fractions[7:0];
-      snap_f_low       <= fractions[15:8];
-      snap_f_delayed   <= fractions[23:16];
+      snap_mask <= lane_mask;
+      snap_page <= page;
     end
   end
-
-  assign snap_window = snapshot_window;
 
   // SRAM ARBITER
   logic [11:0] target_lut;
@@ -342,8 +324,6 @@ module config_regs (
       target_lut <= '0;
       target_map <= 1'b0;
       ram_we     <= 1'b0;
-      ram_addr   <= '0;
-      ram_wdata  <= '0;
     end else begin
       lut_grant <= waiting ? lut_free : 12'd0;
       map_grant <= waiting & map_free;
@@ -353,8 +333,6 @@ module config_regs (
         target_lut <= access_lut;
         target_map <= access_map;
         ram_we     <= access_sram_write;
-        ram_addr   <= req_addr;
-        ram_wdata  <= req_wdata;
       end else if (capture) begin
         pending <= 1'b0;
         issued  <= 1'b0;
@@ -364,7 +342,24 @@ module config_regs (
     end
   end
 
-  // READBACK CAPTURE
+  // ACCESS BUFFER AND READBACK
+  // These run on the crossbar clock, whose gate opens on buffer_enable for
+  // each edge that loads or clears them.
+  logic load_readback;
+
+  assign load_readback = capture & ~ram_we;
+  assign buffer_enable = accept | load_readback | clear_errors | rst_status;
+
+  always_ff @(posedge clk_buffer) begin
+    if (rst_config) begin
+      ram_addr  <= '0;
+      ram_wdata <= '0;
+    end else if (accept) begin
+      ram_addr  <= req_addr;
+      ram_wdata <= req_wdata;
+    end
+  end
+
   logic [63:0] lut_word;
 
   always_comb begin
@@ -374,10 +369,10 @@ module config_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_buffer) begin
     if (rst_status) begin
       readback <= '0;
-    end else if (capture && !ram_we) begin
+    end else if (load_readback) begin
       readback <= target_map ? map_rdata : {192'd0, lut_word};
     end else if (clear_errors) begin
       readback <= '0;

@@ -2,6 +2,7 @@
 module lane_linearizer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_config,
   input  logic [15:0] lane_in,
   input  logic        lut_read,
   input  logic        ram_grant,
@@ -9,28 +10,45 @@ module lane_linearizer (
   input  logic [7:0]  ram_addr,
   input  logic [63:0] ram_wdata,
   output logic [63:0] lut_rdata,
+  input  logic        window_write,
+  input  logic [23:0] window_wdata,  // {delayed_hi, delayed_lo, prompt_hi, prompt_lo}
+  output logic [23:0] window_value,
   input  logic        window_load,
-  input  logic [23:0] window,
   output logic [17:0] lin_word
 );
 
+  // WINDOW REGISTER
+  logic [23:0] window;
+  logic [23:0] window_active;
+
+  always_ff @(posedge clk) begin
+    if (rst_config) begin
+      window <= '0;
+    end else if (window_write) begin
+      window <= window_wdata;
+    end
+  end
+
+  assign window_value = window;
+
+  // The active copy is cleared by the core reset alone. A ring reset in
+  // mid-crossing then leaves the crossing in flight on its old windows.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_active <= '0;
+    end else if (window_load) begin
+      window_active <= window;
+    end
+  end
+
   // IN STAGE
   logic [15:0] in_word;            // {capacitor ID, TDC, ADC}
-  logic [23:0] window_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_word <= '0;
     end else begin
       in_word <= lane_in;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      window_active <= '0;
-    end else if (window_load) begin
-      window_active <= window;
     end
   end
 

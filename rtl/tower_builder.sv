@@ -4,17 +4,18 @@ module tower_builder #(
 ) (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             rst_config,
   input  logic [8*TOWERS_PER_CYCLE*18-1:0] xb_word,
   input  logic [3*TOWERS_PER_CYCLE-1:0]    xb_first_deep,
   input  logic [TOWERS_PER_CYCLE-1:0]      xb_enable,
   input  logic                             xb2_first,
-  input  logic [2:0]                       snap_et_shift,
-  input  logic [18:0]                      snap_thr_min,
-  input  logic [18:0]                      snap_thr_prompt,
-  input  logic [18:0]                      snap_thr_delayed,
-  input  logic [7:0]                       snap_f_deep,
-  input  logic [7:0]                       snap_f_low,
-  input  logic [7:0]                       snap_f_delayed,
+  input  logic [4:0]                       tower_write,        // ET_SHIFT, THR_MIN, THR_PROMPT, THR_DELAYED, FRACTIONS
+  input  logic [23:0]                      reg_wdata,
+  output logic [2:0]                       et_shift_value,
+  output logic [18:0]                      thr_min_value,
+  output logic [18:0]                      thr_prompt_value,
+  output logic [18:0]                      thr_delayed_value,
+  output logic [23:0]                      fractions_value,    // {F_DELAYED, F_LOW, F_DEEP}
   output logic [16*TOWERS_PER_CYCLE-1:0]   twr
 );
 
@@ -87,9 +88,39 @@ module tower_builder #(
     return {c6, s6};
   endfunction
 
+  // SETTING REGISTERS
+  logic [2:0]  et_shift_setting;
+  sum_t        thr_min_setting;
+  sum_t        thr_prompt_setting;
+  sum_t        thr_delayed_setting;
+  logic [23:0] fractions_setting;
+
+  always_ff @(posedge clk) begin
+    if (rst_config) begin
+      et_shift_setting <= '0;
+      thr_min_setting <= '0;
+      thr_prompt_setting <= '0;
+      thr_delayed_setting <= '0;
+      fractions_setting <= '0;
+    end else begin
+      if (tower_write[0]) et_shift_setting <= reg_wdata[2:0];
+      if (tower_write[1]) thr_min_setting <= reg_wdata[18:0];
+      if (tower_write[2]) thr_prompt_setting <= reg_wdata[18:0];
+      if (tower_write[3]) thr_delayed_setting <= reg_wdata[18:0];
+      if (tower_write[4]) fractions_setting <= reg_wdata[23:0];
+    end
+  end
+
+  assign et_shift_value = et_shift_setting;
+  assign thr_min_value = thr_min_setting;
+  assign thr_prompt_value = thr_prompt_setting;
+  assign thr_delayed_value = thr_delayed_setting;
+  assign fractions_value = fractions_setting;
+
   // FIRST SLOT AND ACTIVE SETTINGS
   // Each setting switches at the edge that brings slot 0 of a crossing into
-  // the logic that reads it: the fractions behind TS2, the rest behind TS3.
+  // the logic that reads it: the fractions behind TS2 (start of c0+8), the
+  // rest behind TS3 (start of c0+9).
   logic       first_ts1;
   logic       first_ts2;
   logic [7:0] f_deep;
@@ -115,15 +146,15 @@ module tower_builder #(
       first_ts1 <= xb2_first;
       first_ts2 <= first_ts1;
       if (first_ts1) begin
-        f_deep <= snap_f_deep;
-        f_low <= snap_f_low;
-        f_delayed <= snap_f_delayed;
+        f_deep <= fractions_setting[7:0];
+        f_low <= fractions_setting[15:8];
+        f_delayed <= fractions_setting[23:16];
       end
       if (first_ts2) begin
-        et_shift <= snap_et_shift;
-        thr_min <= snap_thr_min;
-        thr_prompt <= snap_thr_prompt;
-        thr_delayed <= snap_thr_delayed;
+        et_shift <= et_shift_setting;
+        thr_min <= thr_min_setting;
+        thr_prompt <= thr_prompt_setting;
+        thr_delayed <= thr_delayed_setting;
       end
     end
   end

@@ -92,14 +92,6 @@ module tpg_quadrant #(
   logic [11:0]   cfg_mask;
   logic [11:0]   snap_mask;
   logic          snap_page;
-  logic [287:0]  snap_window;
-  logic [2:0]    snap_et_shift;
-  logic [18:0]   snap_thr_min;
-  logic [18:0]   snap_thr_prompt;
-  logic [18:0]   snap_thr_delayed;
-  logic [7:0]    snap_f_deep;
-  logic [7:0]    snap_f_low;
-  logic [7:0]    snap_f_delayed;
   logic          phase_error_event;
   logic          phase_error_sticky;
   logic          align_error_any;
@@ -117,6 +109,18 @@ module tpg_quadrant #(
   logic [255:0]  ram_wdata;
   logic [767:0]  lut_rdata;
   logic [255:0]  map_rdata;
+  logic          buffer_enable;
+
+  // SETTING WRITES AND READBACK
+  logic [29:0]   reg_wdata;
+  logic [11:0]   window_write;
+  logic [287:0]  window_value;
+  logic [4:0]    tower_write;
+  logic [2:0]    et_shift_value;
+  logic [18:0]   thr_min_value;
+  logic [18:0]   thr_prompt_value;
+  logic [18:0]   thr_delayed_value;
+  logic [23:0]   fractions_value;
 
   logic          window_load;
   logic [11:0]   lin_valid;
@@ -153,8 +157,12 @@ module tpg_quadrant #(
   logic          sorter_clk;
 
   logic [11:0]   lane_gate_enable;
+  logic          crossbar_gate_enable;
+  logic          tower_gate_enable;
 
-  assign lane_gate_enable = enable_lane | lut_grant | {12{rst_core}};
+  assign lane_gate_enable     = enable_lane | lut_grant | window_write | {12{rst_core | rst_config}};
+  assign crossbar_gate_enable = enable_crossbar | map_grant | buffer_enable | rst_core;
+  assign tower_gate_enable    = enable_tower | (|tower_write) | rst_core | rst_config;
 
   clock_gate u_gate_lane [11:0] (
     .clk         (core_root),
@@ -165,14 +173,14 @@ module tpg_quadrant #(
 
   clock_gate u_gate_crossbar (
     .clk         (core_root),
-    .enable      (enable_crossbar | map_grant | rst_core),
+    .enable      (crossbar_gate_enable),
     .test_enable (scan_en),
     .gclk        (crossbar_clk)
   );
 
   clock_gate u_gate_tower (
     .clk         (core_root),
-    .enable      (enable_tower | rst_core),
+    .enable      (tower_gate_enable),
     .test_enable (scan_en),
     .gclk        (tower_clk)
   );
@@ -189,18 +197,21 @@ module tpg_quadrant #(
 
   for (genvar l = 0; l < 12; l++) begin : g_lane
     lane_linearizer u_lane (
-      .clk         (lane_clk[l]),
-      .rst         (rst_core),
-      .lane_in     (lane_data[16*l +: 16]),
-      .lut_read    (lut_read[l]),
-      .ram_grant   (lut_grant[l]),
-      .ram_we      (ram_we),
-      .ram_addr    (ram_addr),
-      .ram_wdata   (ram_wdata[63:0]),
-      .lut_rdata   (lut_rdata[64*l +: 64]),
-      .window_load (window_load),
-      .window      (snap_window[24*l +: 24]),
-      .lin_word    (lin_word[18*l +: 18])
+      .clk          (lane_clk[l]),
+      .rst          (rst_core),
+      .rst_config   (rst_config),
+      .lane_in      (lane_data[16*l +: 16]),
+      .lut_read     (lut_read[l]),
+      .ram_grant    (lut_grant[l]),
+      .ram_we       (ram_we),
+      .ram_addr     (ram_addr),
+      .ram_wdata    (ram_wdata[63:0]),
+      .lut_rdata    (lut_rdata[64*l +: 64]),
+      .window_write (window_write[l]),
+      .window_wdata ({reg_wdata[29:24], reg_wdata[21:16], reg_wdata[13:8], reg_wdata[5:0]}),
+      .window_value (window_value[24*l +: 24]),
+      .window_load  (window_load),
+      .lin_word     (lin_word[18*l +: 18])
     );
   end
 
@@ -269,20 +280,21 @@ module tpg_quadrant #(
   tower_builder #(
     .TOWERS_PER_CYCLE (T)
   ) u_tower (
-    .clk              (tower_clk),
-    .rst              (rst_core),
-    .xb_word          (xb_word),
-    .xb_first_deep    (xb_first_deep),
-    .xb_enable        (xb_enable),
-    .xb2_first        (xb2_first),
-    .snap_et_shift    (snap_et_shift),
-    .snap_thr_min     (snap_thr_min),
-    .snap_thr_prompt  (snap_thr_prompt),
-    .snap_thr_delayed (snap_thr_delayed),
-    .snap_f_deep      (snap_f_deep),
-    .snap_f_low       (snap_f_low),
-    .snap_f_delayed   (snap_f_delayed),
-    .twr              (twr)
+    .clk               (tower_clk),
+    .rst               (rst_core),
+    .rst_config        (rst_config),
+    .xb_word           (xb_word),
+    .xb_first_deep     (xb_first_deep),
+    .xb_enable         (xb_enable),
+    .xb2_first         (xb2_first),
+    .tower_write       (tower_write),
+    .reg_wdata         (reg_wdata[23:0]),
+    .et_shift_value    (et_shift_value),
+    .thr_min_value     (thr_min_value),
+    .thr_prompt_value  (thr_prompt_value),
+    .thr_delayed_value (thr_delayed_value),
+    .fractions_value   (fractions_value),
+    .twr               (twr)
   );
 
   // SORTER
@@ -343,6 +355,7 @@ module tpg_quadrant #(
 
   config_regs u_config (
     .clk                (core_root),
+    .clk_buffer         (crossbar_clk),
     .rst_core           (rst_core),
     .rst_config         (rst_config),
     .ring_req           (ring_req),
@@ -358,14 +371,15 @@ module tpg_quadrant #(
     .cfg_mask           (cfg_mask),
     .snap_mask          (snap_mask),
     .snap_page          (snap_page),
-    .snap_window        (snap_window),
-    .snap_et_shift      (snap_et_shift),
-    .snap_thr_min       (snap_thr_min),
-    .snap_thr_prompt    (snap_thr_prompt),
-    .snap_thr_delayed   (snap_thr_delayed),
-    .snap_f_deep        (snap_f_deep),
-    .snap_f_low         (snap_f_low),
-    .snap_f_delayed     (snap_f_delayed),
+    .reg_wdata          (reg_wdata),
+    .window_write       (window_write),
+    .window_value       (window_value),
+    .tower_write        (tower_write),
+    .et_shift_value     (et_shift_value),
+    .thr_min_value      (thr_min_value),
+    .thr_prompt_value   (thr_prompt_value),
+    .thr_delayed_value  (thr_delayed_value),
+    .fractions_value    (fractions_value),
     .realign            (realign),
     .aligned            (aligned),
     .align_error_event  (align_error_event),
@@ -381,7 +395,8 @@ module tpg_quadrant #(
     .ram_addr           (ram_addr),
     .ram_wdata          (ram_wdata),
     .lut_rdata          (lut_rdata),
-    .map_rdata          (map_rdata)
+    .map_rdata          (map_rdata),
+    .buffer_enable      (buffer_enable)
   );
 
   // SCAN
