@@ -19,21 +19,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.891, "target_ns": 0.891},
-    {"port": "clk_link", "period_ns": 1.782, "target_ns": 1.782},
-    {"port": "clk_ring", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "clk_scan", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.891,
+      "target_ns": 0.891
+    },
+    {
+      "port": "clk_link",
+      "period_ns": 1.782,
+      "target_ns": 1.782
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_link_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_link_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tpg_quadrant_tb",
-    "files": ["tb/tpg_quadrant_tb.sv"],
+    "files": [
+      "tb/tpg_quadrant_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -46,14 +78,32 @@
       "+test=reset_link",
       "+test=reset_ring",
       "+test=random_1",
-      "+test=random_2"
+      "+test=random_2",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tpg_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_towers_per_crossing", "claimed": 84},
-  "lineage": {"kind": "own", "documents": ["The ATLAS Level-1 Calorimeter Trigger", "The DIALOG Chip in the Front-End Electronics of the LHCb Muon Detector"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_towers_per_crossing",
+    "claimed": 84
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The ATLAS Level-1 Calorimeter Trigger",
+      "The DIALOG Chip in the Front-End Electronics of the LHCb Muon Detector"
+    ]
+  }
 }

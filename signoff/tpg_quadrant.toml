@@ -24,3 +24,18 @@ sdc = ["constraints/shift.sdc"]
 
 [power]
 workload = "test=workload"
+
+# Ports that the limits leave without a driver or a load in some mode
+[[timing.port]]
+name = ["clk_*", "rst_*"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["shift"]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+load_ff = 10.0

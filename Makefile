@@ -1,0 +1,31 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+CONFIG := signoff/tpg_quadrant.toml
+BUILD ?= $(CURDIR)/build/flow
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_FLAGS ?=
+
+.PHONY: all synth floorplan pdn place ir equiv test check early layout-check clean
+
+all: place
+
+# FLOW
+synth floorplan pdn place ir equiv:
+	$(MAKE) -C flow $@ BUILD=$(BUILD)
+
+# CHECKS
+test:
+	python3 -m pytest -q tests
+
+check:
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/checks
+
+early: place
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/place/tpg_quadrant.def --out $(SIGNOFF_OUT)/early
+
+layout-check: place
+	FLOW_BUILD=$(BUILD) python3 scripts/check_layout.py
+
+clean:
+	$(MAKE) -C flow clean BUILD=$(BUILD)
