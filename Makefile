@@ -6,7 +6,7 @@ BUILD ?= $(CURDIR)/build/flow
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: all synth floorplan pdn place ir equiv test check early layout-check clean
+.PHONY: all synth floorplan pdn place ir equiv test check early layout-check picture clean
 
 all: place
 
@@ -26,6 +26,13 @@ early: place
 
 layout-check: place
 	FLOW_BUILD=$(BUILD) python3 scripts/check_layout.py
+
+# Layout picture of the placed design, drawn by OpenROAD.
+PICTURE ?= runs/layout_place.png
+picture: place
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/tpg_quadrant.def PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=1600 \
+		openroad -no_init -no_splash -exit scripts/picture.tcl
+	convert $(PICTURE) -resize 800x -colors 64 $(PICTURE)
 
 clean:
 	$(MAKE) -C flow clean BUILD=$(BUILD)

@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C)
+with 5% derates and 27 ps setup uncertainty, in ps. Before the clock tree the
+clocks are ideal with an estimated insertion latency of 300 ps, so hold is
+only indicative. Area is cell area without macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - 4a99d55
+     - synthesis
+     - 39,053
+     - (estimate) +1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,195
+     - :doc:`r01_first_synthesis`
+   * - r02
+     - 25f8e97
+     - synthesis
+     - 38,175
+     - (estimate) 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,709
+     - :doc:`r02_gated_share`
+   * - r03
+     - c540cc9
+     - placement
+     - 42,075 (+4,206 taps)
+     - +55.9
+     - 0
+     - +18.2
+     - 0.099 (placer)
+     - not run
+     - 6,509
+     - :doc:`r03_placement`
