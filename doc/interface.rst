@@ -50,11 +50,14 @@ Boundary conditions:
 - ``ring_in_valid`` is low for at least one cycle between packets, and the
   controller keeps one request outstanding on the ring.
 - ``scan_mode`` and ``scan_en`` are low in mode ``func``.
+- ``scan_mode`` changes only while all four clocks are low, since the clock
+  roots are plain muxes.
 
 Output timing. Word w of frame N is on ``link_data`` in core cycles c0 + 2w +
 14 and c0 + 2w + 15, where c0 is the cycle in which crossing N's slot 0 is on
 ``lane_data``. ``ring_out`` repeats a forwarded byte exactly two ring cycles
-after it is on ``ring_in``.
+after it is on ``ring_in``. How soon a response follows its request is given
+under Configuration ring in :doc:`specification`.
 
 Registers
 ---------

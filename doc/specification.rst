@@ -441,6 +441,12 @@ The controller keeps one request outstanding on the ring. A response waits
 until the node's output has been idle for a cycle. A packet that arrives
 while the node sends its response is discarded.
 
+When the node forwards nothing in the meantime, and clk_ring is no faster than
+clk_core, the response to a request starts within 32 ring cycles after its
+last byte. While the core is in reset, the node answers with the error status
+without a handshake with the core, and the response starts within 16 ring
+cycles.
+
 Scan
 ----
 
@@ -450,3 +456,15 @@ forces every regional gate open. Eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``, stitched by location after placement, split by clock domain
 with a lockup latch where a chain changes domain. In the RTL the scan outputs
 are tied low. In mode ``func`` both scan controls are low.
+
+In the RTL, which has no chains, scan mode with ``scan_en`` low is the
+functional block on one clock:
+
+- The core, link and ring domains all run on clk_scan, and clk_core, clk_link
+  and clk_ring are ignored. The ring forwards a packet two clk_scan cycles
+  later, and register accesses work through the usual handshake.
+- The regional gates follow their enables as in mode ``func``. With
+  ``scan_en`` high they are all open.
+- No reset pin has any effect. A reset that is still on its way through a
+  synchronizer when ``scan_mode`` rises is dropped at once, so the
+  configuration is kept even if ``rst_ring_n`` is low across the switch.

@@ -22,6 +22,8 @@ KIND_RING_RESET = 6
 KIND_FORWARD = 7
 KIND_SYNC = 8
 KIND_CUT = 9
+KIND_DEADLINE = 10
+KIND_SCAN = 11
 KIND_END = 15
 
 
@@ -47,6 +49,8 @@ class Run:
         self.window = (0, 0)
         self.codes = [[] for _ in range(tm.LANES)]
         self.hold_cycle = None
+        self.scan = False
+        self.alignments = []             # t0 that every alternative must align on
 
     # STIM
 
@@ -136,9 +140,11 @@ class Run:
         self.ring_line(KIND_SYNC)
         self.ring_time = self.hold_cycle + 1
 
-    def transact(self, packet, reply, any_bytes=()):
+    def transact(self, packet, reply, any_bytes=(), deadline=None):
         for byte in packet:
             self.ring_line(KIND_BYTE, 0, byte)
+        if deadline is not None:
+            self.ring_line(KIND_DEADLINE, deadline)
         first = len(self.ring)
         for index, byte in enumerate(reply):
             self.ring_line(KIND_RESPONSE, int(index in any_bytes), byte)
@@ -146,9 +152,9 @@ class Run:
         self.ring_time += (len(packet) + RING_LATENCY + len(reply)) * self.ratio
         return first
 
-    def access(self, packet, core_in_reset=False):
+    def access(self, packet, core_in_reset=False, deadline=None):
         reply, effect = self.target.access(packet, core_in_reset)
-        self.transact(packet, reply)
+        self.transact(packet, reply, deadline=deadline)
         return reply, effect
 
     def forward(self, packet):
@@ -174,7 +180,12 @@ class Run:
     def ring_reset(self, cycles):
         self.ring_line(KIND_RING_RESET, cycles)
         self.ring_time += cycles * self.ratio
-        self.target.reset()
+        self.target.ring_reset(self.scan)
+
+    def enter_scan(self, reset_cycles=0):
+        """Scan mode once the stim stream has ended; the ring script then runs on clk_scan."""
+        self.ring_line(KIND_SCAN, reset_cycles)
+        self.scan = True
 
     def status_read(self, first, pending=0, last=None):
         """Read STATUS; the value is taken from the model over the cycles the read may sample."""
@@ -212,9 +223,10 @@ class Run:
             packet = tm.register_read(address)
             self.transact(packet, tm.response(packet, tm.STATUS_DONE, self.target.register_value(address)))
 
-    def read_register(self, address):
+    def read_register(self, address, deadline=None):
         packet = tm.register_read(address)
-        self.transact(packet, tm.response(packet, tm.STATUS_DONE, self.target.register_value(address)))
+        self.transact(packet, tm.response(packet, tm.STATUS_DONE, self.target.register_value(address)),
+                      deadline=deadline)
 
     def first_crossing_after(self, c0s, cycle):
         return next(i for i, c0 in enumerate(c0s) if c0 >= cycle)
@@ -244,10 +256,15 @@ class Run:
             for index, byte in enumerate(value.to_bytes(4, "big")):
                 kind, argument, _ = self.ring[line + 4 + index]
                 self.ring[line + 4 + index] = (kind, argument, byte)
+        for result in results:
+            found = {(epoch.t0, epoch.decision) for epoch in result.epochs}
+            for t0 in self.alignments:
+                if (t0, t0 + tm.ALIGN_DELAY) not in found:
+                    raise ValueError(f"{self.name}: the model does not align on cycle {t0}")
         return results, streams
 
     def write(self):
-        if self.ring_time + 40 > len(self.pins):
+        if not self.scan and self.ring_time + 40 > len(self.pins):
             self.idle(int(self.ring_time) + 40 - len(self.pins))
         results, streams = self.simulate()
         folder = os.path.join(CASES_DIR, self.name)
@@ -630,6 +647,28 @@ def case_align():
         raise ValueError("new grid too early")
     c0s = run.traffic(first, [ALL] * 8)
     run.idle(c0s[-1] + 60 - len(run.pins))
+
+    # tie votes after core resets: five lanes one cycle ahead of five others, two lanes silent
+    phases = [((2 * pair, 2 * pair + 1), False) for pair in range(6)] + [((0, 6), True)]
+    for phase, (silent, stale) in enumerate(phases):
+        lanes = [l for l in range(tm.LANES) if l not in silent]
+        run.rng.shuffle(lanes)
+        fall = len(run.pins) + 4
+        length = 8 + 2 * phase
+        run.core_reset(fall, length)
+        first = fall + length + tm.WORK_EDGE - 1
+        mark = first + 2 + phase
+        if stale:
+            # three lone markers on three cycles cannot align (agree 1, recent 3), and they have
+            # left the span when the tie is voted on
+            for offset, lane in enumerate((silent[0], lanes[0], lanes[1])):
+                run.add_mark(first + 2 + offset, 1 << lane)
+            mark = first + 4 + tm.ALIGN_WINDOW - tm.ALIGN_DELAY + 2
+        run.add_mark(mark, sum(1 << l for l in lanes[:5]))
+        run.add_mark(mark + 1, sum(1 << l for l in lanes[5:]))
+        run.alignments.append(mark)
+        c0s = run.traffic(mark + tm.SLOTS, [ALL, sum(1 << l for l in lanes)])
+        run.idle(c0s[-1] + 60 - len(run.pins))
     return run
 
 
@@ -652,15 +691,16 @@ def case_reset_core():
     # the core is cleared on a link edge in the middle of frame 17
     clear = c0s[17] + tm.WORD0_DELAY + 10
     fall = clear - tm.CLEAR_EDGE
-    length = 300
+    length = 400
     if run.ring_time + 20 > fall:
         raise ValueError("reset too early for the ring")
     run.core_reset(fall, length)
     run.wait_until(fall + 40)
-    reply, _ = run.access(tm.register_write(tm.REG_THR_MIN, 5), core_in_reset=True)
+    for packet in (tm.register_write(tm.REG_THR_MIN, 5), tm.register_read(tm.REG_LANE_MASK)):
+        reply, _ = run.access(packet, core_in_reset=True, deadline=tm.RESET_RESPONSE_DEADLINE)
+        assert reply[3] == tm.STATUS_ERROR
     if run.ring_time + 20 > fall + length:
         raise ValueError("reset too short for the ring access")
-    assert reply[3] == tm.STATUS_ERROR
 
     # markers in the first cycle after release are ignored
     rise = fall + length
@@ -672,8 +712,8 @@ def case_reset_core():
     run.idle(c0s[-1] + 60 - len(run.pins))
     run.wait_until(c0s[4])
     run.status_read(c0s[4])
-    run.read_register(tm.REG_THR_MIN)
-    run.read_register(tm.REG_LANE_MASK)
+    run.read_register(tm.REG_THR_MIN, deadline=tm.RESPONSE_DEADLINE)
+    run.read_register(tm.REG_LANE_MASK, deadline=tm.RESPONSE_DEADLINE)
     return run
 
 
@@ -801,6 +841,47 @@ def random_case(name, seed, link_phase, segments, crossings):
     return run
 
 
+def case_scan_mode():
+    run = Run("scan_mode", 1313)
+    rng = run.rng
+    run.start()
+    run.hold()
+    run.ring_idle(16)
+    settings = [(tm.REG_LANE_MASK, rng.getrandbits(12)), (tm.REG_CONTROL, 1), (tm.REG_ET_SHIFT, 5),
+                (tm.REG_THR_MIN, rng.getrandbits(19)), (tm.REG_FRACTIONS, rng.getrandbits(24)),
+                (tm.REG_WINDOW + 2, window_word(rng)), (tm.REG_WINDOW + 9, window_word(rng))]
+    for address, value in settings:
+        run.setup_write(address, value)
+    for address, _ in settings:
+        run.read_register(address, deadline=tm.RESPONSE_DEADLINE)
+    run.sync()
+    run.idle(40)
+
+    # the ring reset pin is low across the switch and for a while after it
+    run.enter_scan(reset_cycles=6)
+    run.ring_idle(4)
+    for address, _ in settings:
+        run.read_register(address, deadline=tm.RESPONSE_DEADLINE)
+    run.forward(tm.register_write(tm.REG_LANE_MASK, 0, hop=1))
+    run.forward(tm.register_read(tm.REG_ID, hop=4))
+    run.forward(tm.map_write(3, rng.getrandbits(256), hop=2))
+    run.forward(tm.response(tm.register_read(tm.REG_ID), tm.STATUS_DONE, tm.ID_VALUE))
+    changes = [(tm.REG_LANE_MASK, rng.getrandbits(12)), (tm.REG_THR_PROMPT, rng.getrandbits(19)),
+               (tm.REG_WINDOW + 11, window_word(rng)), (tm.REG_CONTROL, 0)]
+    for address, value in changes:
+        run.access(tm.register_write(address, value), deadline=tm.RESPONSE_DEADLINE)
+        run.read_register(address, deadline=tm.RESPONSE_DEADLINE)
+    run.read_register(tm.REG_ID, deadline=tm.RESPONSE_DEADLINE)
+
+    # a ring reset in scan mode clears nothing
+    run.ring_reset(8)
+    run.ring_idle(2)
+    for address in (tm.REG_LANE_MASK, tm.REG_ET_SHIFT, tm.REG_THR_MIN, tm.REG_THR_PROMPT,
+                    tm.REG_WINDOW + 9, tm.REG_WINDOW + 11):
+        run.read_register(address, deadline=tm.RESPONSE_DEADLINE)
+    return run
+
+
 def case_random_1():
     return random_case("random_1", 1111, 0, 2, 80)
 
@@ -810,7 +891,8 @@ def case_random_2():
 
 
 CASES = [case_workload, case_phase_other, case_empty_masked, case_config_change, case_ring_access,
-         case_align, case_reset_core, case_reset_link, case_reset_ring, case_random_1, case_random_2]
+         case_align, case_reset_core, case_reset_link, case_reset_ring, case_random_1, case_random_2,
+         case_scan_mode]
 
 
 def main():

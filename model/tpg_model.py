@@ -52,6 +52,8 @@ STATUS_DONE = 0
 STATUS_PENDING = 1
 STATUS_BUSY = 2
 STATUS_ERROR = 3
+RESPONSE_DEADLINE = 32          # ring cycles from the last request byte to the response
+RESET_RESPONSE_DEADLINE = 16    # the same while the core is in reset
 
 # RESETS
 CLEAR_EDGE = 3              # rising edge after the pin falls at which the domain is cleared
@@ -340,6 +342,11 @@ class ConfigTarget:
         self.registers = {}
         self.readback = [0] * 8
         self.pending = None
+
+    def ring_reset(self, scan_mode=False):
+        """rst_ring_n pulled low; scan mode holds the reset synchronizers released."""
+        if not scan_mode:
+            self.reset()
 
     def register_value(self, address, status_word=0):
         if address == REG_ID:

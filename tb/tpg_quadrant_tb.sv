@@ -15,6 +15,8 @@ module tpg_quadrant_tb;
   localparam int PRE_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 8;
   localparam int RESPONSE_TIMEOUT = 4000;
+  localparam int SCAN_PERIOD = 10000;
+  localparam int SWITCH_MARGIN = 50;
   localparam int STALL_LIMIT = 20000;
   localparam int STOP_AFTER_FAILURE = 256;
   localparam longint TIME_LIMIT = 64'd50_000_000_000;
@@ -33,6 +35,8 @@ module tpg_quadrant_tb;
   localparam int KIND_FORWARD = 7;
   localparam int KIND_SYNC = 8;
   localparam int KIND_CUT = 9;
+  localparam int KIND_DEADLINE = 10;
+  localparam int KIND_SCAN = 11;
   localparam int KIND_END = 15;
 
   // PINS
@@ -93,6 +97,7 @@ module tpg_quadrant_tb;
   int    stim_cycles;
   int    window_first;
   int    window_crossings;
+  bit    scan_case;
 
   // TIMING
   real   period_ns;
@@ -104,6 +109,15 @@ module tpg_quadrant_tb;
   int    ring_drive;
   int    ring_sample;
   bit    setup_done = 0;
+
+  // The ring script follows clk_ring in mode func and clk_scan in scan mode.
+  logic  script_clk;
+  int    script_drive;
+  int    script_sample;
+  time   ring_fall;
+  time   scan_fall;
+
+  assign script_clk = scan_mode ? clk_scan : clk_ring;
 
   // STATE
   longint       core_edges;
@@ -150,6 +164,9 @@ module tpg_quadrant_tb;
   int           response_length;
   int           response_scan;
   int           response_start;
+  int           response_deadline;
+  bit           scan_request;
+  int           scan_reset;
   logic [8:0]   in_history [0:HISTORY-1];
   logic [8:0]   out_history [0:HISTORY-1];
 
@@ -269,6 +286,10 @@ module tpg_quadrant_tb;
       fail("ring.hex longer than meta.hex says");
       return 0;
     end
+    scan_case = 0;
+    for (int i = 0; i < ring_lines; i++)
+      if (int'(ring[i][47:44]) == KIND_SCAN)
+        scan_case = 1;
 
     last = alternatives * stim_cycles + 1;
     if (last > EXPECT_DEPTH)
@@ -333,6 +354,8 @@ module tpg_quadrant_tb;
       ring_high = ring_period / 2;
       ring_drive = ring_period / 10;
       ring_sample = ring_period - ring_period / 10;
+      script_drive = ring_drive;
+      script_sample = ring_sample;
       $display("case %s: %0d stim cycles, %0d alternatives, link phase %0d, ring period %0d ps",
                test, stim_cycles, alternatives, link_phase, ring_period);
     end
@@ -358,23 +381,61 @@ module tpg_quadrant_tb;
 
   // The ring clock starts off the core grid, as it is asynchronous to it.
   initial begin : ring_clock
-    ring_cycle = -1;
     wait (setup_done);
     #(ring_period - ring_high + 137);
     forever begin
       clk_ring = 1;
-      ring_cycle++;
       #(ring_high);
       clk_ring = 0;
+      ring_fall = $time;
       #(ring_period - ring_high);
     end
   end
 
   initial begin : scan_clock
     forever begin
-      #5000;
+      #(SCAN_PERIOD / 2);
       clk_scan = ~clk_scan;
+      if (!clk_scan)
+        scan_fall = $time;
     end
+  end
+
+  initial begin : script_count
+    ring_cycle = -1;
+    wait (setup_done);
+    forever begin
+      @(posedge script_clk);
+      ring_cycle++;
+    end
+  end
+
+  // SCAN MODE
+  // In scan mode every domain runs on clk_scan, and so does the ring script. clk_core, clk_link
+  // and clk_ring keep running, and the design ignores them. scan_mode rises only while all four
+  // clocks are low, since the clock roots are plain muxes.
+  // scan_en stays low, because a netlist with stitched chains would shift with it high.
+  // rst_ring_n falls 10 ps before scan_mode rises, when the script asks for it, so that no clock
+  // edge sees that reset in mode func.
+  initial begin : scan_entry
+    wait (scan_request);
+    forever begin
+      @(negedge clk_core);
+      if (!clk_link && !clk_ring && !clk_scan &&
+          $time - ring_fall < ring_period - ring_high - SWITCH_MARGIN &&
+          $time - scan_fall < SCAN_PERIOD / 2 - SWITCH_MARGIN)
+        break;
+    end
+    #1;
+    if (scan_reset > 0) begin
+      rst_ring_n = 0;
+      reset_left = scan_reset;
+      #10;
+    end
+    script_drive = SCAN_PERIOD / 10;
+    script_sample = SCAN_PERIOD - SCAN_PERIOD / 10;
+    scan_mode = 1;
+    $display("scan mode from stim cycle %0d, ring cycle %0d", stim_count, ring_cycle);
   end
 
   // EXPECTED STREAMS
@@ -529,7 +590,8 @@ module tpg_quadrant_tb;
             line_index++;
           if (line_index == stim_lines) begin
             stim_done = 1;
-            finish_run();
+            if (!scan_case)
+              finish_run();
           end
         end
       end
@@ -539,6 +601,8 @@ module tpg_quadrant_tb;
         if (failed_edges >= STOP_AFTER_FAILURE)
           finish_run();
       end
+      if (stim_done)
+        break;
     end
   end
 
@@ -565,6 +629,11 @@ module tpg_quadrant_tb;
         response_scan++;
       end
       if (response_start < 0) begin
+        if (response_deadline > 0 && ring_sampled - 1 - packet_last() >= response_deadline) begin
+          fail($sformatf("no response within %0d ring cycles after the packet before ring line %0d",
+                         response_deadline, ring_line));
+          return 1;
+        end
         if (ring_sampled - 1 - packet_last() > RESPONSE_TIMEOUT) begin
           fail($sformatf("no response within %0d ring cycles to the packet of ring line %0d",
                          RESPONSE_TIMEOUT, ring_line - 1));
@@ -572,6 +641,9 @@ module tpg_quadrant_tb;
         end
         return 0;
       end
+      if (response_deadline > 0 && response_start - packet_last() > response_deadline)
+        fail($sformatf("response before ring line %0d starts %0d ring cycles after the packet, %0d allowed",
+                       ring_line, response_start - packet_last(), response_deadline));
     end
 
     start = response_start;
@@ -711,7 +783,24 @@ module tpg_quadrant_tb;
           if (!check_response())
             return;
           response_active = 0;
+          response_deadline = 0;
           ring_line += response_length;
+        end
+
+        KIND_DEADLINE: begin
+          response_deadline = argument;
+          ring_line++;
+        end
+
+        KIND_SCAN: begin
+          if (!stim_done)
+            return;
+          if (!scan_mode) begin
+            scan_reset = argument;
+            scan_request = 1;
+            return;
+          end
+          ring_line++;
         end
 
         KIND_WAIT: begin
@@ -790,12 +879,19 @@ module tpg_quadrant_tb;
     cut_active = 0;
     cut_skip = 0;
     response_active = 0;
+    response_deadline = 0;
+    scan_request = 0;
+    scan_reset = 0;
     wait (setup_done);
     forever begin
-      @(posedge clk_ring);
-      #(ring_drive);
+      @(posedge script_clk);
+      #(script_drive);
       ring_step(ring_cycle);
       in_history[ring_cycle % HISTORY] = {ring_in_valid, ring_in_data};
+      if (ring_done && scan_case) begin
+        repeat (4) @(posedge script_clk);
+        finish_run();
+      end
     end
   end
 
@@ -819,8 +915,8 @@ module tpg_quadrant_tb;
     length = 0;
     wait (setup_done);
     forever begin
-      @(posedge clk_ring);
-      #(ring_sample);
+      @(posedge script_clk);
+      #(script_sample);
       r = ring_cycle;
       out_history[r % HISTORY] = {ring_out_valid, ring_out_data};
       ring_sampled = r + 1;

@@ -1,3 +1,4 @@
+import json
 import os
 import random
 import sys
@@ -7,6 +8,7 @@ import pytest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+import gen_cases  # noqa: E402
 import tpg_model as tm  # noqa: E402
 
 
@@ -211,6 +213,33 @@ def test_config_target_statuses():
     assert target.register_value(tm.REG_READBACK) == 0xAB
 
 
+def test_ring_reset_in_scan_mode_keeps_the_configuration():
+    target = tm.ConfigTarget()
+    target.access(tm.register_write(tm.REG_THR_MIN, 1234))
+    target.ring_reset(scan_mode=True)
+    assert target.access(tm.register_read(tm.REG_THR_MIN))[0][4:] == [0, 0, 0x04, 0xD2]
+    target.ring_reset()
+    assert target.access(tm.register_read(tm.REG_THR_MIN))[0][4:] == [0, 0, 0, 0]
+
+
+def test_deadline_line_stands_between_request_and_response():
+    run = gen_cases.Run("deadline", 1)
+    packet = tm.register_read(tm.REG_ID)
+    first = run.transact(packet, tm.response(packet, tm.STATUS_DONE, tm.ID_VALUE),
+                         deadline=tm.RESET_RESPONSE_DEADLINE)
+    kinds = [kind for kind, _, _ in run.ring]
+    assert kinds == [1] * 3 + [10] + [3] * 8 + [2]
+    assert first == 4 and run.ring[3][1] == tm.RESET_RESPONSE_DEADLINE
+
+
+def test_scan_mode_case_resets_the_ring_only_in_scan_mode():
+    run = gen_cases.case_scan_mode()
+    kinds = [kind for kind, _, _ in run.ring]
+    scan = kinds.index(11)
+    assert run.ring[scan][1] > 0
+    assert kinds.count(6) == 1 and kinds.index(6) > scan
+
+
 # CYCLE MODEL
 
 LANE_CODE = 7
@@ -249,6 +278,36 @@ def test_alignment_lane_one_slot_early_loses_the_vote():
 def test_alignment_with_five_lanes():
     markers = {101: 0b000000011111}
     assert aligned_t0(tm.simulate(stim(300, markers), 0, setup_events())) == [101]
+
+
+def test_tie_vote_aligns_on_the_earlier_group():
+    early = 0b000000011111
+    late = 0b001111100000
+    result = tm.simulate(stim(300, {101: early, 102: late}), 0, setup_events())
+    assert aligned_t0(result) == [101]
+    assert result.epochs[0].decision == 115
+
+
+def test_one_more_recent_lane_moves_the_vote_to_the_larger_group():
+    early = 0b000000011111
+    late = 0b011111100000
+    assert aligned_t0(tm.simulate(stim(300, {101: early, 102: late}), 0, setup_events())) == [102]
+
+
+def test_markers_before_a_core_reset_do_not_count_after_it():
+    # lanes 10 and 11 mark just before a short reset, inside the span of the tie vote after it
+    markers = {121: 0b110000000000, 131: 0b000000011111, 132: 0b001111100000}
+    result = tm.simulate(stim(400, markers, core_resets=((122, 126),)), 0, setup_events())
+    assert result.core_windows[1].work - 1 == 130
+    assert aligned_t0(result) == [131]
+
+
+def test_markers_older_than_the_span_leave_the_vote():
+    # lone markers on three cycles never align; 28 cycles on they no longer count
+    markers = {101: 1 << 0, 102: 1 << 1, 103: 1 << 2, 120: 0b000011111000, 121: 0b111100000010}
+    result = tm.simulate(stim(300, markers), 0, setup_events())
+    assert aligned_t0(result) == [120]
+    assert result.epochs[0].decision == 134
 
 
 def test_masked_lanes_never_align():
@@ -337,7 +396,8 @@ def test_wrong_slot_marker_sets_the_error_and_keeps_the_lane():
 
 CASES = os.path.join(ROOT, "tests", "cases")
 RUNS = ["workload", "phase_other", "empty_masked", "config_change", "ring_access", "align",
-        "reset_core", "reset_link", "reset_ring", "random_1", "random_2"]
+        "reset_core", "reset_link", "reset_ring", "random_1", "random_2", "scan_mode"]
+RING_KINDS = {1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 15}
 
 
 @pytest.mark.parametrize("run", RUNS)
@@ -371,4 +431,17 @@ def test_case_files_follow_the_vector_format(run):
             blocks += 1
             total = 0
     assert total == 0 and blocks == meta[1]
-    assert int(ring[-1], 16) >> 44 == 15
+    kinds = [int(line, 16) >> 44 for line in ring]
+    assert kinds[-1] == 15 and set(kinds) <= RING_KINDS
+    for index, kind in enumerate(kinds):
+        if kind == 10:
+            assert kinds[index - 1] == 1 and kinds[index + 1] == 3
+    if 11 in kinds:
+        after = kinds[kinds.index(11):]
+        assert after.count(11) == 1 and not {4, 8} & set(after)
+
+
+def test_design_lists_every_run():
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        plusargs = json.load(handle)["bench"]["plusargs"]
+    assert plusargs == [f"+test={run}" for run in RUNS]
