@@ -10,7 +10,7 @@ requirements gave findings S1 to S5.
 
 The last column names the bench run (``+test=NAME``, vectors in
 ``tests/cases/NAME``) or flow run that covers the finding. The state of each
-run is in :ref:`review-status`.
+run is in the last section.
 
 Findings
 --------
@@ -170,8 +170,6 @@ Findings
        early or runs on is discarded by every node without an access, and
        the node waits for a header after a low cycle.
      - bench ``reset_ring`` (truncated packets at the input)
-
-.. _review-status:
 
 Status of the covering runs
 ---------------------------

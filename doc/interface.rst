@@ -2,7 +2,7 @@ tpg_quadrant interface
 ======================
 
 This is what is seen at the ports and through the configuration ring. The
-function behind it is in :doc:`specification`.
+function behind it is in ``specification.rst``.
 
 Ports
 -----
@@ -57,7 +57,7 @@ Output timing. Word w of frame N is on ``link_data`` in core cycles c0 + 2w +
 14 and c0 + 2w + 15, where c0 is the cycle in which crossing N's slot 0 is on
 ``lane_data``. ``ring_out`` repeats a forwarded byte exactly two ring cycles
 after it is on ``ring_in``. How soon a response follows its request is given
-under Configuration ring in :doc:`specification`.
+under Configuration ring in ``specification.rst``.
 
 Registers
 ---------
@@ -89,7 +89,7 @@ address  name          access  fields
 
 ``CONTROL[0]`` and every register from 0x02 and 0x04 to 0x1B take effect in
 each stage when slot 0 of a crossing reaches the stage that reads them, at the
-edges given under Configuration changes in :doc:`specification`. The windows
+edges given under Configuration changes in ``specification.rst``. The windows
 are held in the lanes and the thresholds, fractions and ET shift in the tower
 builder, and a write to one of them completes one core edge later than a write
 to ``CONTROL`` or ``LANE_MASK``. The sticky bits of ``STATUS``

@@ -15,7 +15,7 @@ programmable timing windows per channel follow "The DIALOG Chip in the
 Front-End Electronics of the LHCb Muon Detector" (sections II and III).
 
 Ports, registers and the outcome of every collision are in
-:doc:`interface`. The floorplan and clocking are in :doc:`floorplan`.
+``interface.rst``. The floorplan and clocking are in ``floorplan.rst``.
 
 Crossings and slots
 -------------------
@@ -117,7 +117,7 @@ delayed flag) and first deep depth f::
     prompt  = sum of E(d) with P(d) set
     delayed = sum of E(d) with D(d) set
 
-The fine-grain bits use the thresholds and fractions of :doc:`interface`
+The fine-grain bits use the thresholds and fractions of ``interface.rst``
 (all compares unsigned, fractions in units of 1/256)::
 
     fg[0] = total > THR_MIN
@@ -147,16 +147,16 @@ Link frame
 The frame of crossing N is 14 words of 160 bits, one word per link cycle.
 Word w (0 to 13) carries the towers of slots 2w and 2w + 1:
 
-=============  =====================================================
-bits           content
-=============  =====================================================
-[16k+15:16k]   tower k of slot 2w (k = 0 to 2)
+==================  =====================================================
+bits                content
+==================  =====================================================
+[16k+15:16k]        tower k of slot 2w (k = 0 to 2)
 [48+16k+15:48+16k]  tower k of slot 2w + 1
-[127:96]       word 0: header
-[118:96]       words 1 to 12: sorted entry 2(w - 1) of crossing N-1
-[141:119]      words 1 to 12: sorted entry 2(w - 1) + 1
-[127:96]       word 13: CRC-32
-=============  =====================================================
+[127:96]            word 0: header
+[118:96]            words 1 to 12: sorted entry 2(w - 1) of crossing N-1
+[141:119]           words 1 to 12: sorted entry 2(w - 1) + 1
+[127:96]            word 13: CRC-32
+==================  =====================================================
 
 All other bits are zero. That is 14 x 96 tower bits, the 32-bit header, 24
 entries of 23 bits and the 32-bit CRC: 1,960 of the 2,240 bits.
@@ -230,13 +230,13 @@ Latency is counted from the cycle in which a reading is on ``lane_data`` to
 the first cycle in which its tower is on ``link_data``. The worst reading is a
 previous-slot word used by the even slot of a pair:
 
-==========================================  ==============  ================
+==========================================  ===============  ================
 reading                                     specified phase  other phase
-==========================================  ==============  ================
-current word of slot 2w + 1                 13              14
-current word of slot 2w                     14              15
-previous-slot word used by slot 2w          15              16
-==========================================  ==============  ================
+==========================================  ===============  ================
+current word of slot 2w + 1                 13               14
+current word of slot 2w                     14               15
+previous-slot word used by slot 2w          15               16
+==========================================  ===============  ================
 
 The limit is 16 cycles, and no stage is in reserve. A long path is mended by
 moving logic between stages, never by adding one.

@@ -30,7 +30,7 @@ only indicative. Area is cell area without macros, in um2.
      - n/a
      - n/a
      - 5,195
-     - :doc:`r01_first_synthesis`
+     - ``r01_first_synthesis.rst``
    * - r02
      - 25f8e97
      - synthesis
@@ -41,7 +41,7 @@ only indicative. Area is cell area without macros, in um2.
      - n/a
      - n/a
      - 5,709
-     - :doc:`r02_gated_share`
+     - ``r02_gated_share.rst``
    * - r03
      - c540cc9
      - placement
@@ -52,4 +52,4 @@ only indicative. Area is cell area without macros, in um2.
      - 0.099 (placer)
      - not run
      - 6,509
-     - :doc:`r03_placement`
+     - ``r03_placement.rst``
