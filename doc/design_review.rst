@@ -85,8 +85,9 @@ Findings
      - Lane 3 is unmasked from crossing N while its gate still sees the old
        mask, so a stale word enters all 28 slots. A page or threshold change
        at the input boundary also hits slots 20 to 27 of N-1 in later stages.
-     - Settings are taken as a snapshot with the slot-27 marker, and each
-       stage switches when slot 0 reaches it.
+     - The mask and the map page are taken with the slot-27 marker, and
+       every other setting is taken when the stage that reads it takes
+       slot 0, so each crossing sees one set of settings in every stage.
      - bench ``config_change``
    * - R9
      - medium
@@ -174,5 +175,17 @@ Findings
 Status of the covering runs
 ---------------------------
 
-The runs named above and their results are listed in the run table in
-``runs/``. A finding whose run has not passed is open.
+=================================  ==========================================  ========
+run                                result                                      commit
+=================================  ==========================================  ========
+bench, all twelve runs             pass in Verilator (sign-off bench check)    0e1dd63
+                                   and in the four-state simulator
+bench ``workload``                 84 towers per crossing, latency 15 cycles   0e1dd63
+bench ``phase_other``              frames one cycle later, phase error set     0e1dd63
+layout check (R10)                 0 failed on the placed design (r03)         c540cc9
+static drop (R11)                  0.82% VDD, 0.52% VSS, uniform activity      c540cc9
+placed timing (R12)                WNS +55.9 ps at SS, ideal clocks (r03)      c540cc9
+first synthesis (R5)               39,053 cells at T = 3 (r01)                 4a99d55
+enable slack (R1)                  not measured yet, no routed database
+sign-off ir and crossings          not run yet
+=================================  ==========================================  ========
