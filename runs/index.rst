@@ -53,3 +53,14 @@ only indicative. Area is cell area without macros, in um2.
      - not run
      - 6,509
      - ``r03_placement.rst``
+   * - r04
+     - 00b1e21
+     - checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r04_checks_seen_failing.rst``
