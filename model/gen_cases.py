@@ -10,6 +10,7 @@ FAST_RING_PS = 4158          # six ring cycles per crossing, so writes issued at
 SLOW_RING_PS = 20000
 RING_LATENCY = 20            # ring cycles from the last request byte to the response, upper bound for planning
 RING_GAP = 3                 # idle ring cycles after every response
+HANDSHAKE_RESET = 2          # ring cycles from the last byte of a request to a core reset that meets its handshake
 MAX_REPEAT = 1 << 15
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -166,6 +167,22 @@ class Run:
         self.ring_line(KIND_SILENCE, 12)
         self.ring_idle(RING_GAP)
         self.ring_time += (2 * len(packet) + 14) * self.ratio
+
+    def forward_during_access(self, request, passing):
+        """An own request with a packet for another node right behind it. The forwarded bytes take
+        the output first, and the response follows once the output has been idle for a cycle."""
+        reply, _ = self.target.access(request)
+        for byte in request:
+            self.ring_line(KIND_BYTE, 0, byte)
+        self.ring_idle(1)
+        for byte in passing:
+            self.ring_line(KIND_BYTE, 0, byte)
+        for byte in tm.forwarded(passing):
+            self.ring_line(KIND_FORWARD, 0, byte)
+        for byte in reply:
+            self.ring_line(KIND_RESPONSE, 0, byte)
+        self.ring_idle(RING_GAP)
+        self.ring_time += (len(request) + len(passing) + RING_LATENCY + len(reply)) * self.ratio
 
     def silent(self, packet, cut=None, cycles=30):
         """A packet that the node must discard with no response."""
@@ -521,6 +538,8 @@ def case_ring_access():
     run.forward(tm.map_write(9, rng.getrandbits(256), hop=7))
     run.forward(tm.response(tm.register_read(tm.REG_ID), tm.STATUS_DONE, tm.ID_VALUE))
     run.forward([5] + tm.response(tm.lut_write(2, 0, 0), tm.STATUS_PENDING)[1:])
+    passing = tm.map_write(9, int.from_bytes(bytes(range(32)), "big"), hop=3)
+    run.forward_during_access(tm.register_read(tm.REG_ID), passing)
     run.read_register(tm.REG_LANE_MASK)
 
     run.setup_write(tm.REG_LANE_MASK, 0)
@@ -714,6 +733,18 @@ def case_reset_core():
     run.status_read(c0s[4])
     run.read_register(tm.REG_THR_MIN, deadline=tm.RESPONSE_DEADLINE)
     run.read_register(tm.REG_LANE_MASK, deadline=tm.RESPONSE_DEADLINE)
+
+    # a core reset that meets the handshake of a write: error status, and nothing written
+    issue = int(run.ring_time) + 8
+    run.wait_until(issue)
+    packet = tm.register_write(tm.REG_THR_MIN, 0x1234)
+    fall = issue + int((len(packet) - 1 + HANDSHAKE_RESET) * run.ratio)
+    run.core_reset(fall, 60)
+    reply, _ = run.access(packet, core_in_reset=True, deadline=tm.RESPONSE_DEADLINE)
+    assert reply[3] == tm.STATUS_ERROR
+    if run.ring_time < fall + 60 + 20:
+        raise ValueError("read of THR_MIN inside the core reset")
+    run.read_register(tm.REG_THR_MIN, deadline=tm.RESPONSE_DEADLINE)
     return run
 
 

@@ -39,3 +39,9 @@ load_ff = 4.0
 name = ["ring_*"]
 modes = ["shift"]
 load_ff = 10.0
+
+# Coverage
+[[coverage.exclude]]
+module = "ring_node"
+text = ["default: begin"]
+reason = "the state register holds only its five named codes: reset loads the idle code and every arm of the case loads a named one, so no input reaches the default arm"

@@ -157,6 +157,7 @@ module tpg_quadrant_tb;
   bit           packet_open;
   int           packet_first;
   int           packet_length;
+  int           forward_end;        // ring cycle after the last forwarded byte
   int           cut_left;
   bit           cut_active;
   bit           cut_skip;
@@ -680,6 +681,7 @@ module tpg_quadrant_tb;
     last = packet_first + count + 2;
     if (ring_sampled <= last)
       return 0;
+    forward_end = last;
     if (count > packet_length) begin
       fail($sformatf("ring line %0d forwards %0d bytes of a %0d-byte packet", ring_line, count, packet_length));
       return 1;
@@ -777,7 +779,10 @@ module tpg_quadrant_tb;
           if (!response_active) begin
             response_active = 1;
             response_length = group_length(ring_line, KIND_RESPONSE);
+            // A response that waited behind forwarded bytes is sought after them.
             response_scan = packet_last() + 1;
+            if (response_scan < forward_end)
+              response_scan = forward_end;
             response_start = -1;
           end
           if (!check_response())
@@ -875,6 +880,7 @@ module tpg_quadrant_tb;
     packet_open = 0;
     packet_first = 0;
     packet_length = 0;
+    forward_end = 0;
     cut_left = 0;
     cut_active = 0;
     cut_skip = 0;
