@@ -33,3 +33,9 @@ EQUIV_RUN = rm -rf $(1)/in $(1)/job.yaml $(1)/report.json $(1)/checker.log && mk
 	&& sed -e "s|@NETLIST@|netlist.v|" -e "s|@DESIGN@|$(DESIGN)|g" -e "s|@THREADS@|$(THREADS)|" \
 		-e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" $(ROOT)/tools/equivalence/job.yaml > $(1)/job.yaml \
 	&& cd $(1) && $(EQUIV) --config job.yaml
+
+# SIMULATION
+# $(call SIM_RUN,TOP,FILE LIST,MORE FILES), four-state from an unknown start.
+SIM_RUN = $(SIM) --threads $(THREADS) --top $(1) -f $(2) $(3)
+# Netlists run on the kit's cell models with their timing blocks left out.
+SIM_NETLIST_RUN = $(SIM) --threads $(THREADS) -nospecify --top $(1) -f $(2) $(3)
