@@ -14,6 +14,16 @@ all: place
 synth floorplan pdn place ir equiv:
 	$(MAKE) -C flow $@ BUILD=$(BUILD)
 
+# RESET FROM AN UNKNOWN START
+.PHONY: reset-x
+reset-x:
+	$(MAKE) -C flow reset-x BUILD=$(BUILD)
+
+# SCAN SHIFT SIMULATION
+.PHONY: scan-sim
+scan-sim:
+	$(MAKE) -C flow scan-sim BUILD=$(BUILD)
+
 # CHECKS
 test:
 	python3 -m pytest -q tests

@@ -41,6 +41,14 @@ set link_outputs [strict get_ports {link_data[*]}]
 set_output_delay {*}$link_outside -max 802 $link_outputs
 set_output_delay {*}$link_outside -min 0 $link_outputs
 
+# SCAN OUTPUTS
+# Every chain ends on a clk_core flop, so the scan outputs switch with clk_core in this mode too.
+# Nothing samples them here. They keep the share of the period that mode shift gives them (40%) and
+# their hold check.
+set scan_outputs [strict get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 356 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+
 # CONFIGURATION RING
 set ring_inputs [strict get_ports {ring_in_data[*] ring_in_valid}]
 set ring_outputs [strict get_ports {ring_out_data[*] ring_out_valid}]

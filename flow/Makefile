@@ -20,7 +20,7 @@ SYNTH_INPUTS := $(addprefix $(ROOT)/,$(RTL_FILES)) $(ROOT)/design.json $(SDC_FIL
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(LAYOUT_FILES) $(SDC_FILES) \
 	$(ROOT)/flow/floorplan.tcl $(ROOT)/flow/scan_swap.tcl $(ROOT)/scripts/floorplan.py
 PDN_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_FILES) $(ROOT)/flow/pdn.tcl
-PLACE_INPUTS := $(BUILD)/pdn/$(DESIGN).odb $(LAYOUT_FILES) $(SDC_FILES) $(ROOT)/flow/place.tcl
+PLACE_INPUTS := $(BUILD)/pdn/$(DESIGN).odb $(LAYOUT_FILES) $(SDC_FILES) $(ROOT)/flow/place.tcl $(ROOT)/flow/scan_stitch.tcl
 IR_INPUTS := $(BUILD)/place/$(DESIGN).odb $(LAYOUT_FILES) $(SDC_FILES) $(ROOT)/flow/ir.tcl
 EQUIV_INPUTS := $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/reference.v $(ROOT)/tools/equivalence/job.yaml $(FLOW_FILES)
 
@@ -73,6 +73,49 @@ EQUIV_DIR = $(shell mkdir -p $(BUILD)/equiv && cd $(BUILD)/equiv && pwd -P)
 
 equiv: synth
 	$(call stage,equiv,$(EQUIV_INPUTS),$(call EQUIV_RUN,$(EQUIV_DIR),$(BUILD)/synth/$(DESIGN).v,$(BUILD)/synth),$(BUILD)/equiv/report.json)
+
+# RESET FROM AN UNKNOWN START
+# Each reset alone, in four states, on the RTL and on the synthesized netlist. The kit's cell models carry
+# the RVT names, so copies renamed for the LVT and SLVT cells are made in the build folder. A run passes
+# only when its log holds the pass line of the bench and no failure.
+RESET_X_DIR = $(BUILD)/reset_x
+RESET_X_RTL ?= $(addprefix $(ROOT)/,$(RTL_FILES))
+RESET_X_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+
+.PHONY: reset-x
+reset-x: synth
+	@mkdir -p $(RESET_X_DIR)
+	@for flavour in L SL; do \
+		sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v > $(RESET_X_DIR)/cells_$$flavour.v; \
+	done
+	@cd $(ROOT); \
+	$(call SIM_RUN,reset_x_tb,tests/reset_x/files.f,$(RESET_X_DIR)/cells_L.v $(RESET_X_RTL)) \
+		> $(RESET_X_DIR)/rtl.log 2>&1 || echo "RESET-X FAIL: simulator exit code $$?" >> $(RESET_X_DIR)/rtl.log; \
+	$(call SIM_NETLIST_RUN,reset_x_tb,tests/reset_x/files.f,$(RESET_X_DIR)/cells_L.v $(RESET_X_DIR)/cells_SL.v $(RESET_X_NETLIST)) \
+		> $(RESET_X_DIR)/netlist.log 2>&1 || echo "RESET-X FAIL: simulator exit code $$?" >> $(RESET_X_DIR)/netlist.log; \
+	failed=0; \
+	for run in rtl netlist; do \
+		if grep -q "^RESET-X PASS" $(RESET_X_DIR)/$$run.log && ! grep -q "RESET-X FAIL" $(RESET_X_DIR)/$$run.log; then \
+			echo "reset-x $$run: pass, log in $(RESET_X_DIR)/$$run.log"; \
+		else \
+			grep "RESET-X FAIL" $(RESET_X_DIR)/$$run.log | head -n 10 || true; \
+			echo "reset-x $$run: FAILED, see $(RESET_X_DIR)/$$run.log"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# SCAN SHIFT SIMULATION
+# Shifts a pattern through every chain of a stage's netlist, in the order that the stitching wrote.
+SCAN_STAGE ?= place
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.json
+SCAN_SIM_INPUTS := $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v $(SCAN_CHAINS) $(ROOT)/scripts/scan_shift.py \
+	$(ROOT)/tests/scan/scan_shift_tb.sv $(wildcard $(ROOT)/sim/*.sv) $(ROOT)/design.json $(FLOW_FILES)
+
+.PHONY: scan-sim
+scan-sim: $(SCAN_STAGE)
+	$(call stage,scan_sim,$(SCAN_SIM_INPUTS),SCAN_SIM='$(call SIM_NETLIST_RUN,{top},{files},)' python3 scripts/scan_shift.py \
+		--netlist $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v --chains $(SCAN_CHAINS) --out $(BUILD)/scan_sim,$(BUILD)/scan_sim/scan_sim.rpt)
 
 clean:
 	rm -rf $(BUILD)

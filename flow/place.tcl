@@ -14,6 +14,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SCAN CHAINS
+# Stitched on the global placement, so that repair buffers the long hops and legalization places the
+# lockup latches.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # REPAIR
 # scan_en is held at 0 by case analysis in this mode, so its net is buffered only with -case_ports.
 estimate_parasitics -placement
@@ -30,6 +35,7 @@ check_placement -verbose
 
 write_db $out/$top.odb
 write_def $out/$top.def
+write_verilog $out/$top.v
 
 # TIMING AT SS
 # Clocks are still ideal. Every clock gets the same estimated insertion latency, and port budgets count
