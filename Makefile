@@ -29,7 +29,7 @@ test:
 	python3 -m pytest -q tests
 
 check:
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/checks
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/checks
 
 early: place
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/place/tpg_quadrant.def --out $(SIGNOFF_OUT)/early
