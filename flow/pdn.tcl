@@ -14,19 +14,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # VDD and VSS alternate every 2.7 um on M5, M6, M8 and M9, and every M8 strap lies over the M6 strap of
-# its own net. M6 and M8 are joined by single stacked cuts every 1.28 um along that overlap, so M7 holds
-# only their landings and stays free for signals.
+# its own net. Thin M7 straps join M6 to M8 every 1.28 um of each net. Landings of single stacked cuts
+# on M7 are only 32 nm tall, under the 44 nm that the rule deck asks of M7 shapes (M7.W.5), while a
+# minimum-width strap takes one track in twenty and carries its cuts along its length.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.032 -pitch 1.28 -spacing 0.608 -offset 0.624
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 0.344
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078 -split_cuts {M7 1.28}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
