@@ -14,6 +14,18 @@ all: place
 synth floorplan pdn place ir equiv:
 	$(MAKE) -C flow $@ BUILD=$(BUILD)
 
+# CLOCK TREE, ROUTING AND GDS
+.PHONY: cts route final gds picture-final
+cts route final gds:
+	$(MAKE) -C flow $@ BUILD=$(BUILD)
+
+# Layout picture of the routed and filled design.
+FINAL_PICTURE ?= runs/layout_final.png
+picture-final: final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/tpg_quadrant.def PICTURE_PNG=$(FINAL_PICTURE) PICTURE_WIDTH=1600 \
+		openroad -no_init -no_splash -exit scripts/picture.tcl
+	convert $(FINAL_PICTURE) -resize 800x -colors 64 $(FINAL_PICTURE)
+
 # RESET FROM AN UNKNOWN START
 .PHONY: reset-x
 reset-x:
@@ -23,6 +35,12 @@ reset-x:
 .PHONY: scan-sim
 scan-sim:
 	$(MAKE) -C flow scan-sim BUILD=$(BUILD)
+
+# LAYOUT REPORTS
+# STAGE names the database: place, cts, route (default) or final.
+.PHONY: clock-report gating-report cell-report
+clock-report gating-report cell-report:
+	$(MAKE) -C flow $@ BUILD=$(BUILD)
 
 # CHECKS
 test:

@@ -74,6 +74,36 @@ EQUIV_DIR = $(shell mkdir -p $(BUILD)/equiv && cd $(BUILD)/equiv && pwd -P)
 equiv: synth
 	$(call stage,equiv,$(EQUIV_INPUTS),$(call EQUIV_RUN,$(EQUIV_DIR),$(BUILD)/synth/$(DESIGN).v,$(BUILD)/synth),$(BUILD)/equiv/report.json)
 
+# CLOCK TREE, ROUTING AND GDS
+CTS_INPUTS := $(BUILD)/place/$(DESIGN).odb $(LAYOUT_FILES) $(SDC_FILES) $(ROOT)/flow/cts.tcl
+ROUTE_INPUTS := $(BUILD)/cts/$(DESIGN).odb $(LAYOUT_FILES) $(SDC_FILES) $(ROOT)/flow/route.tcl
+FINAL_INPUTS := $(BUILD)/route/$(DESIGN).odb $(LAYOUT_FILES) $(SDC_FILES) $(ROOT)/flow/final.tcl
+
+.PHONY: cts route final gds
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(call PNR_RUN,flow/cts.tcl),$(BUILD)/cts/$(DESIGN).odb)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(call PNR_RUN,flow/route.tcl),$(BUILD)/route/$(DESIGN).odb)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(call PNR_RUN,flow/final.tcl),$(BUILD)/final/$(DESIGN).def)
+
+# The kit's cell layouts are merged into the final DEF. The kit has no layout for the SRAMs, so they stay
+# empty cells, which sign-off takes as black boxes with their LEF pins.
+PYTHON_EXE ?= python3
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_INPUTS := $(BUILD)/final/$(DESIGN).def $(ROOT)/scripts/gds_merge.py $(FLOW_FILES)
+
+gds: final
+	$(call stage,gds,$(GDS_INPUTS),$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/final/$(DESIGN).def \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+		--allow-empty 'fakeram.*' --top $(DESIGN) --out $(BUILD)/final/$(DESIGN).gds,$(BUILD)/final/$(DESIGN).gds)
+
 # RESET FROM AN UNKNOWN START
 # Each reset alone, in four states, on the RTL and on the synthesized netlist. The kit's cell models carry
 # the RVT names, so copies renamed for the LVT and SLVT cells are made in the build folder. A run passes
@@ -116,6 +146,32 @@ SCAN_SIM_INPUTS := $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v $(SCAN_CHAINS) $(ROOT)/scr
 scan-sim: $(SCAN_STAGE)
 	$(call stage,scan_sim,$(SCAN_SIM_INPUTS),SCAN_SIM='$(call SIM_NETLIST_RUN,{top},{files},)' python3 scripts/scan_shift.py \
 		--netlist $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v --chains $(SCAN_CHAINS) --out $(BUILD)/scan_sim,$(BUILD)/scan_sim/scan_sim.rpt)
+
+# LAYOUT REPORTS
+# Targets that sign-off does not measure, judged on the database of STAGE as it stands. These targets
+# build nothing, and a missing database fails them.
+STAGE ?= route
+REPORT_DIR = $(BUILD)/reports
+
+# $(call report,NAME,COMMAND)
+define report
+@mkdir -p $(REPORT_DIR)
+@rm -f $(REPORT_DIR)/$(1)_$(STAGE).rpt
+@status=0; (cd $(ROOT) && $(2)) > $(REPORT_DIR)/$(1)_$(STAGE).log 2>&1 || status=$$?; \
+if [ -s $(REPORT_DIR)/$(1)_$(STAGE).rpt ]; then cat $(REPORT_DIR)/$(1)_$(STAGE).rpt; else tail -n 20 $(REPORT_DIR)/$(1)_$(STAGE).log; fi; \
+tail -n 1 $(REPORT_DIR)/$(1)_$(STAGE).log; \
+exit $$status
+endef
+
+.PHONY: clock-report gating-report cell-report
+clock-report:
+	$(call report,clock,REPORT_STAGE=$(STAGE) $(call PNR_RUN,scripts/clock_report.tcl))
+
+gating-report:
+	$(call report,gating,REPORT_STAGE=$(STAGE) $(call PNR_RUN,scripts/gating_report.tcl))
+
+cell-report:
+	$(call report,cells,python3 scripts/cell_report.py --stage $(STAGE))
 
 clean:
 	rm -rf $(BUILD)

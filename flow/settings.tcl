@@ -82,3 +82,90 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set clock_latency_estimate 300   ;# ps, ideal clocks before the tree
+
+# CLOCK TREE
+# Both corners are loaded from the tree on, so that repair sees setup at SS and hold at FF at once.
+set timing_corners {slow fast}
+set shift_sdc $root/constraints/shift.sdc
+set clock_wire_layer M5
+# Clock buffers are SLVT to keep the insertion delay within its budget. The pads that balance the
+# branches are LVT, since they are there for their delay.
+set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set pad_buffer BUFx2_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set trunk_layers M6-M7
+# The width tables of M6 and M7 allow 0.032 um and then 0.16 um, so a double-width wire is tapered
+# back to the least width by the router. The trunk takes the next legal width instead, with the
+# spacing that the tables ask of it, which is over twice the default.
+set trunk_width 0.16
+set trunk_spacing 0.072
+set trunk_y 64.8             ;# um, middle of the band between the LUT rows
+set trunk_drop_y 118.8       ;# um, root buffers just below the north pins
+# Taps along the trunk, at the mouths of the lane channels, over the map and in the east area.
+set trunk_taps {W0 9.4 W1 57.4 W2 105.5 C 126.8 E0 153.6 E1 177.4 E2 205.0 E3 232.0}
+set balance_tolerance 8.0    ;# ps, least that a branch may be off the latest branch at SS, half a pad buffer if more
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+set hold_margin 10.0         ;# ps at FF, for repair on estimated wires
+# Sign-off reads hold 6 to 10 ps below this flow's own extraction, so the routed design is repaired to a
+# wider margin, which costs buffers only at the few ends that need them.
+set routed_hold_margin 15.0
+set slvt_limit_pct 25.0
+
+# ROUTING AND FILL
+# A gap takes fill of the threshold flavour of its neighbours, so every flavour gets its own.
+set decap_cells {}
+set filler_cells {}
+foreach vt $cell_vts {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+proc corner_libraries {corner} {
+  global cell_vts macro_masters lib_dir corner_tags
+  set tag [dict get $corner_tags $corner]
+  set files {}
+  foreach vt $cell_vts {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+proc read_corner_views {corners} {
+  global tech_lef cell_vts macro_masters platform_dir
+  define_corners {*}$corners
+  read_lef $tech_lef
+  foreach vt $cell_vts {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Mode func is timed at the corners of read_corner_views. Mode shift gets scenes of its own at the same
+# corners, once the tree is built, so that its hold paths between the trees are repaired too.
+proc read_shift_mode {corners} {
+  global shift_sdc
+  set_mode shift
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  }
+  read_sdc -mode shift $shift_sdc
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
