@@ -16,13 +16,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # VDD and VSS alternate every 2.7 um on M5, M6, M8 and M9, and every M8 strap lies over the M6 strap of
 # its own net. Thin M7 straps join M6 to M8 every 1.28 um of each net. Landings of single stacked cuts
 # on M7 are only 32 nm tall, under the 44 nm that the rule deck asks of M7 shapes (M7.W.5), while a
-# minimum-width strap takes one track in twenty and carries its cuts along its length.
+# minimum-width strap takes one track in twenty and carries its cuts along its length. The straps run
+# to the die edge, because one that ends at its last cut leaves that cut without M7 beyond it (V7.M7.EN.1).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.032 -pitch 1.28 -spacing 0.608 -offset 0.624
+add_pdn_stripe -grid core -layer M7 -width 0.032 -pitch 1.28 -spacing 0.608 -offset 0.624 -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 0.344
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
