@@ -19,6 +19,7 @@ MAP_MASTER = "fakeram7_64x256"
 LANES = 12
 SCAN_CHAINS = 8
 SIGNAL_TOP = "M7"
+M7_STRAP_WIDTH = 32                # DEF units, the least width of M7
 POWER_LAYERS = ("M8", "M9")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
@@ -170,6 +171,7 @@ def read_def(path):
     design["routed_layers"] = routed_layers
 
     special = defaultdict(set)
+    special_widths = defaultdict(set)
     for statement in parts.get("SPECIALNETS", "").split(";"):
         words = statement.split()
         if len(words) < 2 or words[0] != "-":
@@ -177,7 +179,9 @@ def read_def(path):
         for match in re.finditer(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+\+\s+SHAPE\s+\w+\s+(\([^)]*\)\s*\([^)]*\))?", statement):
             if int(match.group(2)) > 0 and match.group(3):
                 special[match.group(1)].add(words[1])
+                special_widths[match.group(1)].add(int(match.group(2)))
     design["special_wires"] = special
+    design["special_widths"] = special_widths
 
     blockages = []
     for statement in parts.get("BLOCKAGES", "").split(";"):
@@ -504,11 +508,14 @@ def check_layers(report, design, settings):
 
     wires = design["special_wires"]
     supply = [l for l in POWER_LAYERS if {"VDD", "VSS"} <= wires.get(l, set())]
+    # M7 carries only the minimum-width straps that join M6 to M8, so that it stays a signal layer.
     straps_m7 = sorted(wires.get("M7", set()))
+    wide_m7 = sorted(w for w in design["special_widths"].get("M7", set()) if w > M7_STRAP_WIDTH)
     above = [l for l in wires if layer_index(l) > layer_index("M9")]
-    good = len(supply) == len(POWER_LAYERS) and not straps_m7 and not above
-    report.item("power layers", good, "VDD and VSS straps on %s, M7 straps on %s, above M9 %s" % (
-        "/".join(supply) or "none", straps_m7 or "no net", above or "none"))
+    good = len(supply) == len(POWER_LAYERS) and not wide_m7 and set(straps_m7) <= {"VDD", "VSS"} and not above
+    report.item("power layers", good, "VDD and VSS straps on %s, M7 straps on %s%s, above M9 %s" % (
+        "/".join(supply) or "none", "/".join(straps_m7) or "no net",
+        " wider than the minimum (%s)" % wide_m7 if wide_m7 else "", above or "none"))
 
 
 def main():
