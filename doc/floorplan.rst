@@ -6,10 +6,8 @@ LUT SRAMs that line the south and north edges, crosses the geometry crossbar in 
 the tower builder, sorter and framer on the east edge. Clocks, resets, the ring and scan enter at the
 north centre, where the north row of SRAMs leaves an opening.
 
-The figures in this note come from one run of the floorplan, power grid, placement and drop stages on
-the first synthesis of the complete RTL (41,799 cells, 8,042 registers). We call it the first layout
-run below. Its timing is set by the RTL as it stood then, so only its geometry and drop figures are
-meant to hold.
+The figures in this note come from run r05 (``runs/r05_full_flow.rst``), the whole flow from the
+synthesis of the frozen RTL (38,309 cells, 7,695 registers) to the GDS.
 
 Outline
 -------
@@ -19,15 +17,16 @@ ratio from west to east. The outline is frozen at RTL freeze by setting ``frozen
 ``flow/settings.tcl`` to the cell area of that synthesis, so later netlists do not move it.
 
 =============================  ===============================================
-quantity                       first layout run
+quantity                       run r05
 =============================  ===============================================
-cell area (LEF, as mapped)     6,228.2 um\ :sup:`2`
+cell area (LEF, as mapped)     5,713.2 um\ :sup:`2`
 macro area                     12 x 16.72 x 42 + 33.25 x 46.8 = 9,983.0 um\ :sup:`2`
-core area at 52%               16,211.2 / 0.52 = 31,175 um\ :sup:`2`
-core height                    124.85 um, rounded up to 125.28 um (58 x 2.16)
-core width                     31,175 / 125.28 = 248.84 um, rounded up to 249.264 um
-utilization of the outline     51.91%
-die                            253.584 x 129.600 um (core margin 2.16 um)
+core area at 52%               15,696.2 / 0.52 = 30,185 um\ :sup:`2`
+core height                    122.85 um, rounded up to 123.12 um (57 x 2.16)
+core width                     the north row binds (below): 247.104 um
+utilization of the outline     51.59%
+core                           247.104 x 123.120 um
+die                            251.424 x 127.440 um (core margin 2.16 um)
 =============================  ===============================================
 
 The height moves in steps of 2.16 um, which is eight rows and a whole number of M4 tracks, so that
@@ -41,8 +40,8 @@ opening, so with a pair width p = 2 x 16.72 + 0.216 = 33.656 um::
 
     W >= 2 (3 x 14 + 2 p) + 28 = 246.6 um
 
-The width from utilization is larger, so utilization binds in this run. If a later netlist gave a
-narrower core, the width would grow to this bound and the utilization would fall below 52%.
+The width from utilization is 245.2 um, so the north row binds and the utilization of the outline is
+51.59%, just under the 52% of the plan. The outline is frozen at these figures.
 
 SRAM placement
 --------------
@@ -55,30 +54,30 @@ spacing.
 
 The channel width comes from the north row and is used in both rows::
 
-    c = (W/2 - 28/2 - 2 p) / 3 = 14.44 um, on the site grid 14.418 um
+    c = (W/2 - 28/2 - 2 p) / 3 = 14.08 um, on the site grid 14.04 um
 
-The north opening is then W - 6c - 4p = 28.132 um, centred on the core. The third north pair (lanes 10
+The north opening is then W - 6c - 4p = 28.24 um, centred on the core. The third north pair (lanes 10
 and 11) moves east of the opening, beside the crossbar. The map SRAM (fakeram7_64x256, 33.25 x 46.8 um)
 sits on the south edge east of lane 5, turned MY so that its pins face east towards the select
 registers of the crossbar and the open area above and beside it.
 
-=========  ============  ========  ======  =========  ==================================
-SRAM       x (um)        y (um)    orient  pin edge   channel in front of the pins
-=========  ============  ========  ======  =========  ==================================
-lane 0     16.578        2.160     R0      west       west edge, 2.160 to 16.578
-lane 1     33.514        2.160     MY      east       50.234 to 64.652, with lane 2
-lane 2     64.652        2.160     R0      west       50.234 to 64.652, with lane 1
-lane 3     81.588        2.160     MY      east       98.308 to 112.726, with lane 4
-lane 4     112.726       2.160     R0      west       98.308 to 112.726, with lane 3
-lane 5     129.662       2.160     MY      east       146.382 to 160.800
-lane 6     16.578        85.440    R0      west       west edge, 2.160 to 16.578
-lane 7     33.514        85.440    MY      east       50.234 to 64.652, with lane 8
-lane 8     64.652        85.440    R0      west       50.234 to 64.652, with lane 7
-lane 9     81.588        85.440    MY      east       98.308 to 112.726
-lane 10    140.858       85.440    R0      west       north opening, 112.726 to 140.858
-lane 11    157.794       85.440    MY      east       crossbar area east of 174.514
-map        160.800       2.160     MY      east       east area from 194.050
-=========  ============  ========  ======  =========  ==================================
+=========  ============  ========  ======  =========
+SRAM       x (um)        y (um)    orient  pin edge
+=========  ============  ========  ======  =========
+lane 0     16.200        2.160     R0      west
+lane 1     33.136        2.160     MY      east
+lane 2     63.896        2.160     R0      west
+lane 3     80.832        2.160     MY      east
+lane 4     111.592       2.160     R0      west
+lane 5     128.528       2.160     MY      east
+lane 6     16.200        83.280    R0      west
+lane 7     33.136        83.280    MY      east
+lane 8     63.896        83.280    R0      west
+lane 9     80.832        83.280    MY      east
+lane 10    139.832       83.280    R0      west
+lane 11    156.768       83.280    MY      east
+map        159.288       2.160     MY      east
+=========  ============  ========  ======  =========
 
 Between the rows, a middle band of 41.28 um (y from 44.16 to 85.44 um) carries the lane words east to
 the crossbar and holds the clock trunk. The map reaches 4.8 um into it. East of the map, 57.4 um of the
@@ -101,8 +100,7 @@ north      clocks, resets, ``ring_*``, ``scan_*`` (43)     M5       0.576 um, in
 =========  ==============================================  =======  =====================================
 
 No pin is placed on the south edge. The placer puts each lane's input register between its pins and
-its LUT. In the first layout run lane 0's register lies within 14 um of the west edge, while lane 11's
-lies 43 to 80 um in, on the way to its LUT east of the opening.
+its LUT. Lane 11's input register lies well inside the core, on the way to its LUT east of the opening.
 
 Keep-outs and taps
 ------------------
@@ -113,7 +111,7 @@ Keep-outs and taps
   ASAP7.
 * Each lane channel carries a partial placement blockage of 70%. A channel takes 139 pins on each of
   its two edges, and the blockage keeps out a third of the logic that the placer put there without it
-  (412 against 621 um\ :sup:`2` in a trial global placement of the first layout run). The blockages
+  (412 against 621 um\ :sup:`2` in a trial global placement). The blockages
   stop short of the end caps, which are fixed.
 * The north opening has no blockage, because the control logic and the root of the clock tree belong
   there.
@@ -122,7 +120,7 @@ Power grid
 ----------
 
 The grid runs from the M1 and M2 rails to an M8 and M9 mesh, and is fed only at the bumps. Signals
-keep to M2 to M7, and M7 carries no supply strap.
+keep to M2 to M7. M7 carries only minimum-width supply straps that join M6 to M8.
 
 =====  =========  ==================  ===================================================
 layer  width      pitch of each net   role
@@ -130,7 +128,7 @@ layer  width      pitch of each net   role
 M1/M2  0.018 um   0.54 um (rows)      rails along the cell rows
 M5     0.12 um    5.4 um              vertical straps over the core and the SRAMs
 M6     0.288 um   5.4 um              horizontal straps
-M7     -          -                   landings of the M6 to M8 cuts only
+M7     0.032 um   1.28 um             vertical, joining M6 to M8, one track in twenty
 M8     1.6 um     5.4 um              horizontal, each strap over the M6 strap of its net
 M9     1.6 um     5.4 um              vertical
 =====  =========  ==================  ===================================================
@@ -138,9 +136,12 @@ M9     1.6 um     5.4 um              vertical
 VDD and VSS alternate every 2.7 um on M5, M6, M8 and M9. The vias are:
 
 * M2 to M5 stacks at every crossing of a rail with a strap of its net, and M5 to M6 at every crossing.
-* M6 to M8 through single stacked cuts every 1.28 um along the overlap of each M8 strap with its M6
-  strap. A whole-length via array along that overlap would put an M7 bar across every vertical M7
-  track, so the cuts are split on M7. The V6 cut pitch is 0.078 um for the V6 spacing rule.
+* M6 to M7 and M7 to M8 at every crossing of the thin M7 straps with the M6 and M8 straps of their
+  net, with a cut pitch of 0.078 um for the V6 spacing rule. The M7 straps run to the die edge, so
+  that no cut sits at the end of a strap.
+* A first grid joined M6 to M8 by single stacked cuts and kept M7 free. Their M7 landings were 32 nm
+  tall, and the rule deck asks 44 nm of every M7 shape (M7.W.5, 3,748 markers at sign-off), so the
+  thin straps replaced them.
 * M8 to M9 at every crossing, with a cut pitch of 0.114 um.
 * The SRAM supply pins are M4 bars across each macro, and the M5 straps that run over them take vias
   to every bar of their net.
@@ -153,9 +154,9 @@ grid is fed there and nowhere else.
 =====  =====================================  ===============  =======
 rail   columns x (um)                         rows y (um)      bumps
 =====  =====================================  ===============  =======
-VDD    14.29, 64.29, 114.29, 164.29, 214.29   14.8, 64.8,      15
-                                              114.8
-VSS    39.29, 89.29, 139.29, 189.29, 239.29   39.8, 89.8       10
+VDD    13.21, 63.21, 113.21, 163.21, 213.21   13.72, 63.72,    15
+                                              113.72
+VSS    38.21, 88.21, 138.21, 188.21, 238.21   38.72, 88.72     10
 =====  =====================================  ===============  =======
 
 Static drop
@@ -170,13 +171,13 @@ Before the tree is built, each clock net is a single wire from its root or gate 
 so all of its switching power sits in that one driver (0.6 mW in the crossbar gate). With the power
 left there, a trial on the same netlist read 4.7% at the crossbar gate and at the core clock root. The
 drop stage therefore gives each clock driver its own internal and leakage power and spreads the
-switching power over the sinks, where the leaf buffers will be. The drop must be run again on the
-clock tree.
+switching power over the sinks, where the leaf buffers will be. The sign-off drop, with the workload's
+own activity, is in the run records.
 
 The limit is 3% of the supply on each rail.
 
 ====================================  ================  ================  ==============
-grid, on the first layout run         VDD drop          VSS drop          note
+grid, trial on an earlier netlist     VDD drop          VSS drop          note
 ====================================  ================  ================  ==============
 M9 every 10.8 um per net              7.34 mV, 1.05%    5.54 mV, 0.79%
 M8 and M9 every 10.8 um per net       8.95 mV, 1.28%    7.66 mV, 1.09%
@@ -184,8 +185,8 @@ M9 every 5.4 um per net               6.47 mV, 0.92%    4.03 mV, 0.58%    chosen
 as chosen, M5 every 2.7 um per net    2.33 mV, 0.33%    3.10 mV, 0.44%
 ====================================  ================  ================  ==============
 
-The chosen grid gave 6.47 mV (0.92%) on VDD and 4.03 mV (0.58%) on VSS in the first layout run, at a
-total of 62.7 mW, of which 34 mW is in the SRAMs. Denser M5 straps would cut the drop to a third, but
+The chosen grid, with the M7 straps, gave 0.84% on VDD and 0.51% on VSS on the placed design of run
+r05 (``make ir``), at a total of 61.3 mW, of which 34 mW is in the SRAMs. Denser M5 straps would cut the drop to a third, but
 they would take twice the M5 tracks from the crossbar's vertical routes, and the margin is already
 wide. M8 and M9 carry no signal, so they are used densely.
 
@@ -195,8 +196,9 @@ Scan flops
 The floorplan stage replaces every DFFHQN with the SDFH of the same drive and threshold, ties SE to
 ``scan_en`` and leaves SI open for stitching after the first global placement. The reset
 synchronizers use DFFASRHQN, which keeps its asynchronous clear, has no scan twin and is left alone.
-In the first layout run 8,034 flops were replaced and 8 synchronizer flops kept, which added
-585.7 um\ :sup:`2` (9.4% of the cell area) after the outline was set.
+In run r05, 7,687 flops were replaced and 8 synchronizer flops kept. Eight chains of 960 and 961
+flops are stitched by location after global placement, split by clock domain with a lockup latch where
+a chain passes from clk_ring or clk_link to clk_core.
 
 Placement
 ---------
@@ -212,50 +214,51 @@ Port budgets count from the mean arrival at the registers, so the estimate moves
 tree exists.
 
 =============================  ======================================================
-first layout run               result
+run r05, placed                result
 =============================  ======================================================
-utilization after placement    55.1% (cells, taps and SRAMs over the core)
-repair                         110 buffers inserted, 144 cells resized
-setup at SS                    WNS -739.7 ps, TNS -48,197 ps
-worst path                     framer CRC register to CRC register, as in synthesis
-hold at SS (ideal clocks)      +18.3 ps
+utilization after placement    54.8% (cells, taps and SRAMs over the core)
+setup at SS                    WNS +43.3 ps, TNS 0 (ideal clocks)
+hold at SS (ideal clocks)      +25.0 ps
 =============================  ======================================================
 
 Clocking
 --------
 
-The clock tree stage is not written yet, so this section gives the plan it is to follow. The four
-clocks enter at the north centre, in the opening, where the scan clock muxes sit beside the
-pins. The clk_core trunk drops from the opening into the middle band and runs west to the lane
-channels and east over the crossbar to the tower builder, sorter and framer, on M6 and M7 with double
-width and double spacing. From the pins at x = 126 um the longest trunk runs about 63 um south and
-120 um east or west.
+The four clocks enter at the north centre, in the opening. Each goes through a port buffer and its
+root mux, which selects clk_scan in mode ``shift``, to a root buffer just below the pins. The
+clk_core and clk_link trunks drop on M7 to the middle band at y = 64.8 um and run west and east on M6,
+with trunk buffers at taps from x = 9 to 232 um. Double width is not legal on M6 and M7 of this kit
+(the width table steps from 0.032 to 0.16 um, and the router tapers a double-width wire back), so the
+trunk uses 0.16 um wires with 0.072 um spacing.
 
-The 15 regional gates are to sit at the trunk taps where their regions begin, not at the root, so
-that an enable is due only about one subtree delay before the edge it gates. Placement leaves them
-where their enables and flops pull them, and the tree stage moves them:
+Each of the 15 regional gates sits at the trunk tap nearest the middle of its registers, not at the
+root, so that an enable is due only one subtree delay early. The placed regions straddle the trunk,
+because every lane's window registers sit near the centre, so the lane gates sit at the west, centre
+and east taps rather than at the mouths of their channels: mouths made the lane trees 15 to 20 ps
+longer. Below each tap and each gate the tree builder makes a local tree of SLVT buffers, and a
+script pads every branch to the mean arrival of the latest one at SS. The framer, the control logic
+and the ring node hang on the trunk without a gate. The SRAM clock pins are taken off before the tree
+is built and hung on their region's register tree afterwards, each through its own buffer.
 
-* lane l at the mouth of its lane channel in the middle band,
-* the crossbar above the map SRAM,
-* the tower builder and the sorter east of the map.
-
-The framer, the control logic and the ring node hang on the trunk without a gate. clk_link is built as
-a second tree from the same entry, balanced against clk_core at the framer's crossing registers. clk_ring
-and clk_scan have trees of their own.
+The clock tree is in SLVT cells, since an LVT tree gave 380 ps of insertion against the limit of
+350 ps. The figures below come from ``make clock-report`` and ``make gating-report`` on the final
+database of run r05, at SS with the extracted parasitics.
 
 ===============================================  ================  ==============================
-budget                                           limit             first netlist
+budget                                           limit             run r05, final
 ===============================================  ================  ==============================
-insertion delay, clk_core and clk_link           350 ps at most    not built yet
-skew over the clk_core regions, and clk_core     80 ps at most     not built yet
-to clk_link at crossing registers
-share of clk_core flops behind a regional gate   85% at least      71.8% (5,417 of 7,542)
-enable slack at every regional gate              0 or more         not built yet
+insertion delay, clk_core                        350 ps at most    294.3 ps (worst register)
+insertion delay, clk_link                        350 ps at most    292.4 ps
+skew over the clk_core regions                   80 ps at most     25.2 ps
+skew between clk_core and clk_link at crossing   80 ps at most     19.8 ps
+registers
+share of clk_core flops behind a regional gate   85% at least      87.7% (6,309 of 7,193)
+enable slack at every regional gate              0 or more         +156.0 ps (tower)
 ===============================================  ================  ==============================
 
-In the first netlist the crossbar gate drives 2,100 flops and the map SRAM, the tower gate 1,469, the
-sorter gate 1,104 and each lane gate 62 flops and its LUT, while 2,125 clk_core flops hang on the
-ungated trunk.
+The crossbar gate drives 2,620 flops and the map SRAM, the tower gate 1,553, the sorter gate 1,104 and
+each lane gate 86 flops and its LUT. 884 clk_core flops hang on the ungated trunk: the framer, the
+slot control, the configuration block's state and the synchronizers.
 
 Checks
 ------
@@ -271,14 +274,15 @@ the targets above, and fails on any miss:
 * pin sides, layers and lane order,
 * no DFFHQN left, SE of every SDFH driven from ``scan_en`` through buffers only, and, once stitched,
   eight chains from ``scan_in`` to ``scan_out`` that hold every scan flop once,
-* signal layers up to M7, no signal wire above M7, VDD and VSS straps on M8 and M9 and none on M7.
+* signal layers up to M7, no signal wire above M7, VDD and VSS straps on M8 and M9, and on M7 only
+  minimum-width supply straps.
 
-It passed on the first layout run. With a LUT turned to R0, ``scan_en`` moved to the south edge and
-the signal layers raised to M8 in a copy of the settings, it failed those three items and no other.
+It passes on run r05. With a LUT turned to R0, ``scan_en`` moved to the south edge and the signal
+layers raised to M8 in a copy of the settings, it failed those three items and no other, and it fails
+on a copy of the grid with one M7 strap widened to 160 nm.
 
 Not yet run
 -----------
 
-* The drop has not been run on a clock tree or with the workload's activity.
-* The grid has passed the router's checker on the power grid stage, but not yet the GDS rule deck.
-* Scan chains are not stitched, so the chain check has only been exercised on a trial stitching.
+* The drop of ``make ir`` uses a uniform activity on the placed design. The sign-off ir check, with
+  the workload's activity on the final netlist, is in the run records.
