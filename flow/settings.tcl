@@ -53,7 +53,7 @@ set func_sdc $root/constraints/func.sdc
 set site asap7sc7p5t
 set core_utilization 52      ;# percent of the core for cells and macros at the first synthesis
 set core_aspect 2.0          ;# core width over height
-set frozen_cell_area 0       ;# cell area of the synthesis that fixes the outline, 0 until RTL freeze
+set frozen_cell_area 5713.246 ;# um2, cell area of the synthesis at RTL freeze, which fixes the outline
 set core_margin 2.16
 set lane_channel 14.0
 set north_opening 28.0
