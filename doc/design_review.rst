@@ -178,14 +178,15 @@ Status of the covering runs
 =================================  ==========================================  ========
 run                                result                                      commit
 =================================  ==========================================  ========
-bench, all twelve runs             pass in Verilator (sign-off bench check)    0e1dd63
+bench, all twelve runs             pass in Verilator (sign-off bench check)    942e012
                                    and in the four-state simulator
-bench ``workload``                 84 towers per crossing, latency 15 cycles   0e1dd63
-bench ``phase_other``              frames one cycle later, phase error set     0e1dd63
-layout check (R10)                 0 failed on the placed design (r03)         c540cc9
-static drop (R11)                  0.82% VDD, 0.52% VSS, uniform activity      c540cc9
-placed timing (R12)                WNS +55.9 ps at SS, ideal clocks (r03)      c540cc9
+bench ``workload``                 84 towers per crossing, latency 15 cycles   942e012
+bench ``phase_other``              frames one cycle later, phase error set     942e012
+layout check (R10)                 0 failed on the placed design               942e012
+static drop (R11)                  0.38% at sign-off, workload activity        942e012
+placed timing (R12)                WNS +43.3 ps at SS, ideal clocks            942e012
+routed timing (R12)                setup +86.1 ps at SS (sign-off slack)       942e012
 first synthesis (R5)               39,053 cells at T = 3 (r01)                 4a99d55
-enable slack (R1)                  not measured yet, no routed database
-sign-off ir and crossings          not run yet
+enable slack (R1)                  +156.0 ps at worst on the routed database   942e012
+reset structure (S2)               sign-off crossings pass, reset scheme       942e012
 =================================  ==========================================  ========

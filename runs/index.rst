@@ -64,3 +64,14 @@ only indicative. Area is cell area without macros, in um2.
      - 
      - 
      - ``r04_checks_seen_failing.rst``
+   * - r05
+     - 942e012
+     - GDS, sign-off
+     - 46,908
+     - +86.1
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 6,964
+     - ``r05_full_flow.rst``
