@@ -33,3 +33,24 @@ caught since commit 0e1dd63, so the mutant check catches 27 of 30 and 19 of
 but was not proved within the tool's depth, and 11 (the crossbar gate held
 open), 26 (the slot count at TWR wrapping one slot early after a realign)
 and 108 (a settle bit of the ring handshake) still survive.
+
+The project's own scripts of the full pass were seen failing the same way,
+each on a broken copy in a build folder of its own:
+
+==========================  ======================================  ==============================================
+script                      broken input                            what failed
+==========================  ======================================  ==============================================
+scan shift simulation       two entries of chain 3 swapped in the   14 and 16 mismatches, exit 2
+                            chain file (twice), one scan input
+                            left open in the netlist                scan_out[3] unknown, 9,041 mismatches
+four-state reset            link output register without reset      RTL and netlist runs fail, 142 unknown bits
+                            ring_out_valid left out of its reset    the netlist run fails (the RTL run passes,
+                                                                    since an unknown reset takes the else arm)
+clock report                placed database, no tree                fails: tree not built
+                            crossbar gate bypassed, tower gate      region skew 91.3 ps, crossing skew 107.0 ps
+                            clock moved to the root
+gating report               the same database                       gated share 51.3%, enable slack -12.2 ps
+cell report                 five cell types switched to SLVT        SLVT share 50.3%
+                            DEF cut short                           no COMPONENTS section
+layout check                one M7 strap widened to 160 nm          power layers item fails
+==========================  ======================================  ==============================================
