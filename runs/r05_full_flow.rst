@@ -7,7 +7,8 @@ repair and fill, at commit 942e012. The whole sign-off command then ran on
 that database with ``--record``, in both modes (func and shift) at the SS,
 TT and FF corners, and gave SIGNOFF PASS. The outline was then frozen at the
 same figures (commit 754c000); the database rebuilt with that setting gives
-the same final timing line, and the sign-off run was repeated on it.
+the same final timing line, and the sign-off run repeated on it gave SIGNOFF
+PASS with the same figures, which ``runs/signoff.csv`` records.
 
 Sign-off, in the order printed::
 
