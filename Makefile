@@ -26,6 +26,11 @@ picture-final: final
 		openroad -no_init -no_splash -exit scripts/picture.tcl
 	convert $(FINAL_PICTURE) -resize 800x -colors 64 $(FINAL_PICTURE)
 
+# HAND-OFF VIEWS
+.PHONY: views
+views:
+	$(MAKE) -C flow views BUILD=$(BUILD)
+
 # RESET FROM AN UNKNOWN START
 .PHONY: reset-x
 reset-x:

@@ -286,3 +286,53 @@ Not yet run
 
 * The drop of ``make ir`` uses a uniform activity on the placed design. The sign-off ir check, with
   the workload's activity on the final netlist, is in the run records.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the block that a top level needs into ``build/flow/views/``. It
+starts from the final database and the GDS, and the figures below are those of run r05's final
+database.
+
+=============================  ==============================================================
+file                           content and origin
+=============================  ==============================================================
+``tpg_quadrant.lef``           abstract, 251.424 x 127.440 um (the die), written by
+                               ``write_abstract_lef -bloat_occupied_layers``
+``tpg_quadrant_ss.lib``        timing model at SS, from ``write_timing_model``
+``tpg_quadrant_ff.lib``        timing model at FF, from ``write_timing_model``
+``tpg_quadrant.pins``          side, order, layer and centre of every signal port, read from the
+                               final DEF by ``scripts/pin_order.py``
+``tpg_quadrant.v``             final netlist, without fill, decap and tap cells
+``tpg_quadrant.spef``          extracted parasitics of the final stage
+``tpg_quadrant.gds``           merged GDS
+``sdc/``                       the constraints of modes func and shift, as in ``constraints/``
+=============================  ==============================================================
+
+The abstract carries the 407 signal ports on their own layers (M4 on the west and east edges, M5 on
+the north edge) and the supply pins VDD and VSS as the M9 bump pads and the M7 strap ends at the die
+edge. Every layer that the block uses, M1 to M9 and the threshold implants, is blocked over the whole
+die, so a top routes over the block only through its supply pins.
+
+Each timing model is written in a session of its own with only its corner loaded, because with both
+corners loaded the FF model takes the clock-to-output of SS. The session reads the final SPEF for
+that corner, propagates the clocks and reads a copy of mode func without its ``set_driving_cell``
+lines (``build/flow/views/model/``). With the port drivers in place the model would count the driver
+of the clock port into every arc, and the top adds its own driver to every pin again. The model
+writer leaves out exceptions given with ``-through`` or ``-to`` and warns that the models may then be
+tighter than the block.
+
+The stage ends with a check in the timer alone, which fails the target on any miss:
+
+* every port of ``interface.rst`` is in the final DEF on its stated edge, and no other,
+* the abstract has the die size, every port with the direction of the DEF and a shape, and VDD and
+  VSS,
+* each timing model reads without error and has every port with the direction of the DEF,
+* the least clock-to-output of ``link_data`` is larger at SS than at FF.
+
+On run r05 the models' own sessions read a setup slack of 72.3 ps and a hold slack of 24.5 ps at SS,
+and 314.1 ps and 12.8 ps at FF. The least clock-to-output of ``link_data`` is 344.7 ps in the SS model
+and 204.4 ps in the FF model.
+
+The check was seen failing on a copy of the views whose abstract lacked the port ``lane_mark[3]``: it
+reported that one fault and exited 1.

@@ -104,6 +104,26 @@ gds: final
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 		--allow-empty 'fakeram.*' --top $(DESIGN) --out $(BUILD)/final/$(DESIGN).gds,$(BUILD)/final/$(DESIGN).gds)
 
+# HAND-OFF VIEWS
+# Abstract, one timing model a corner, pin order and copies of the final netlist, parasitics, GDS and
+# constraints, all in views/. The timing models read a copy of mode func without its port drivers.
+VIEWS_DIR = $(BUILD)/views
+VIEWS_INPUTS := $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v \
+	$(BUILD)/final/$(DESIGN).spef $(BUILD)/final/$(DESIGN).gds $(LAYOUT_FILES) $(SDC_FILES) \
+	$(ROOT)/flow/views.tcl $(ROOT)/scripts/pin_order.py $(ROOT)/doc/interface.rst
+
+.PHONY: views
+views: gds
+	$(call stage,views,$(VIEWS_INPUTS),rm -rf $(VIEWS_DIR)/model $(VIEWS_DIR)/sdc && mkdir -p $(VIEWS_DIR)/model $(VIEWS_DIR)/sdc \
+		&& sed '/set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/model/func.sdc \
+		&& ! grep -q set_driving_cell $(VIEWS_DIR)/model/func.sdc && cp constraints/common.sdc $(VIEWS_DIR)/model/ \
+		&& VIEWS_STEP=abstract $(call PNR_RUN,flow/views.tcl) \
+		&& $(foreach corner,slow fast,VIEWS_STEP=$(corner) $(call PNR_RUN,flow/views.tcl) &&) true \
+		&& python3 scripts/pin_order.py --def $(BUILD)/final/$(DESIGN).def --out $(VIEWS_DIR)/$(DESIGN).pins \
+		&& cp constraints/*.sdc $(VIEWS_DIR)/sdc/ \
+		&& cp $(addprefix $(BUILD)/final/$(DESIGN).,v spef gds) $(VIEWS_DIR)/ \
+		&& VIEWS_STEP=check sta -no_init -no_splash -exit flow/views.tcl,$(VIEWS_DIR)/$(DESIGN).gds)
+
 # RESET FROM AN UNKNOWN START
 # Each reset alone, in four states, on the RTL and on the synthesized netlist. The kit's cell models carry
 # the RVT names, so copies renamed for the LVT and SLVT cells are made in the build folder. A run passes
