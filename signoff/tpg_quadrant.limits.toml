@@ -82,3 +82,8 @@ min = 84
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 52% utilization of cells and SRAMs, 2:1 west to east
+[[goal]]
+figure = "die_area_um2"
+max = 32042
