@@ -15,8 +15,8 @@ synth floorplan pdn place ir equiv:
 	$(MAKE) -C flow $@ BUILD=$(BUILD)
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts route final gds picture-final
-cts route final gds:
+.PHONY: cts route eco final gds picture-final
+cts route eco final gds:
 	$(MAKE) -C flow $@ BUILD=$(BUILD)
 
 # Layout picture of the routed and filled design.
@@ -69,3 +69,11 @@ picture: place
 
 clean:
 	$(MAKE) -C flow clean BUILD=$(BUILD)
+
+# SIGN-OFF FROM THE SOURCES
+# Every stage to GDS, the whole sign-off run and the project's own checks on the final database. Run it
+# with an empty build folder to show that the build repeats: the record check compares the figures
+# with runs/signoff.csv.
+.PHONY: signoff
+signoff:
+	scripts/signoff_flow.sh

@@ -9,6 +9,7 @@ BUILD ?= $(ROOT)/build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
 FLOW_BUILD = $(BUILD)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 export ROOT DESIGN PLATFORM_DIR THREADS RTL_FILES FLOW_BUILD
 
 # INPUTS
@@ -31,7 +32,7 @@ EQUIV_INPUTS := $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/reference.v $(ROOT)/to
 # costs nothing.
 define stage
 @mkdir -p $(BUILD)/$(1)
-@sum=$$({ echo "$(THREADS) $(PLATFORM_DIR) $(TOOL_VERSIONS)"; sha256sum $(2) | cut -c1-64; } | sha256sum | cut -c1-64); \
+@sum=$$({ echo "$(THREADS) $(PLATFORM_DIR) $(TOOL_VERSIONS) $(OPENROAD_VERSION)"; sha256sum $(2) | cut -c1-64; } | sha256sum | cut -c1-64); \
 if [ -s $(4) ] && [ "$$(cat $(BUILD)/$(1)/inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
 	echo "$(1): inputs unchanged, kept $(4)"; \
 else \
@@ -77,9 +78,16 @@ equiv: synth
 # CLOCK TREE, ROUTING AND GDS
 CTS_INPUTS := $(BUILD)/place/$(DESIGN).odb $(LAYOUT_FILES) $(SDC_FILES) $(ROOT)/flow/cts.tcl
 ROUTE_INPUTS := $(BUILD)/cts/$(DESIGN).odb $(LAYOUT_FILES) $(SDC_FILES) $(ROOT)/flow/route.tcl
-FINAL_INPUTS := $(BUILD)/route/$(DESIGN).odb $(LAYOUT_FILES) $(SDC_FILES) $(ROOT)/flow/final.tcl
+ECO_INPUTS := $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).def $(LAYOUT_FILES) $(SDC_FILES) \
+	$(ROOT)/flow/extract.tcl $(ROOT)/flow/eco.tcl
+FINAL_INPUTS := $(BUILD)/eco/$(DESIGN).odb $(LAYOUT_FILES) $(SDC_FILES) $(ROOT)/flow/final.tcl \
+	$(ROOT)/flow/extract.tcl $(ROOT)/flow/final_timing.tcl
 
-.PHONY: cts route final gds
+# The routed design's parasitics come from OpenROAD's extraction, as at sign-off.
+# $(call EXTRACT_RUN,DEF,SPEF)
+EXTRACT_RUN = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl
+
+.PHONY: cts route eco final gds
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(call PNR_RUN,flow/cts.tcl),$(BUILD)/cts/$(DESIGN).odb)
@@ -87,8 +95,15 @@ cts: place
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(call PNR_RUN,flow/route.tcl),$(BUILD)/route/$(DESIGN).odb)
 
-final: route
-	$(call stage,final,$(FINAL_INPUTS),$(call PNR_RUN,flow/final.tcl),$(BUILD)/final/$(DESIGN).def)
+# Hold repair on the routed design, timed with sign-off's extraction.
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),mkdir -p $(BUILD)/eco && $(call EXTRACT_RUN,$(BUILD)/route/$(DESIGN).def,$(BUILD)/eco/route.spef) \
+		&& $(call PNR_RUN,flow/eco.tcl),$(BUILD)/eco/$(DESIGN).odb)
+
+final: eco
+	$(call stage,final,$(FINAL_INPUTS),$(call PNR_RUN,flow/final.tcl) \
+		&& $(call EXTRACT_RUN,$(BUILD)/final/$(DESIGN).def,$(BUILD)/final/$(DESIGN).spef) \
+		&& $(call PNR_RUN,flow/final_timing.tcl),$(BUILD)/final/$(DESIGN).def)
 
 # The kit's cell layouts are merged into the final DEF. The kit has no layout for the SRAMs, so they stay
 # empty cells, which sign-off takes as black boxes with their LEF pins.

@@ -79,7 +79,7 @@ detailed_route -output_drc $out/drc.rpt -verbose 1
 finish_route
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 detailed_route -check_only -output_drc $out/drc_check.rpt
 set violations [marker_count $out/drc_check.rpt]
 puts "route: $violations violations after detailed routing"

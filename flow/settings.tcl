@@ -107,10 +107,10 @@ set trunk_drop_y 118.8       ;# um, root buffers just below the north pins
 set trunk_taps {W0 9.4 W1 57.4 W2 105.5 C 126.8 E0 153.6 E1 177.4 E2 205.0 E3 232.0}
 set balance_tolerance 8.0    ;# ps, least that a branch may be off the latest branch at SS, half a pad buffer if more
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
-set hold_margin 10.0         ;# ps at FF, for repair on estimated wires
-# Sign-off reads hold 6 to 10 ps below this flow's own extraction, so the routed design is repaired to a
-# wider margin, which costs buffers only at the few ends that need them.
-set routed_hold_margin 15.0
+set hold_margin 10.0         ;# ps at FF, for repair on estimated wires and the router's own extraction
+# The last hold repair reads sign-off's extraction. Its margin covers what hold inside the block loses
+# when a top level times it flat with its neighbours.
+set eco_hold_margin 5.0
 set slvt_limit_pct 25.0
 
 # ROUTING AND FILL
