@@ -153,7 +153,8 @@ Findings
      - The vote needs at least one marker and counts only lanes that sent a
        marker within the 28 cycles around the candidate. An aligned counter
        aligns again only after a core reset or a realign command.
-     - bench ``align`` (five lanes, every lane masked, realign)
+     - bench ``align`` (five lanes, every lane masked, realign, lone
+       markers of every lane inside the span)
    * - S4
      - high
      - A LUT write waits behind continuous traffic on lane 3, and the mask

@@ -11,6 +11,7 @@ SLOW_RING_PS = 20000
 RING_LATENCY = 20            # ring cycles from the last request byte to the response, upper bound for planning
 RING_GAP = 3                 # idle ring cycles after every response
 HANDSHAKE_RESET = 2          # ring cycles from the last byte of a request to a core reset that meets its handshake
+SHORT_CORE_RESET = 4         # core cycles, the shortest reset the interface allows
 MAX_REPEAT = 1 << 15
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -437,12 +438,23 @@ def case_phase_other():
     run.sync()
     first = grid_marker(run, len(run.pins) + 16, phase_ok=False)
     rng = run.rng
-    pattern = [ALL] * 3 + [ALL & ~rng.getrandbits(12) for _ in range(4)] + [0] + [ALL] * 6
+    pattern = [ALL] * 3 + [ALL & ~rng.getrandbits(12) for _ in range(4)] + [0] + [ALL] * 20
     c0s = run.traffic(first, pattern)
     run.idle(c0s[-1] + 60 - len(run.pins))
     run.wait_until(c0s[5])
     run.status_read(c0s[5])
     run.phase_detects = ["alignment", "first_frame"]
+
+    # realign in mid-traffic, then a new alignment on the same markers
+    # In this phase word 13 of the last frame loads one edge after slot 27 has left TWR, with no crossing
+    # behind it. The markers go on, so each alternative completes the write in mid-crossing.
+    issue = c0s[16] + 20
+    run.wait_until(issue)
+    run.access(tm.register_write(tm.REG_CONTROL, 2))
+    applies = run.first_crossing_after(c0s, issue + int(7 * run.ratio))
+    run.alternatives = 5
+    run.alternative_events.append(lambda alternative: [
+        tm.Event(c0s[applies + alternative] - tm.SLOTS // 2, "register", (tm.REG_CONTROL, 2))])
     return run
 
 
@@ -668,8 +680,10 @@ def case_align():
     run.idle(c0s[-1] + 60 - len(run.pins))
 
     # tie votes after core resets: five lanes one cycle ahead of five others, two lanes silent
-    phases = [((2 * pair, 2 * pair + 1), False) for pair in range(6)] + [((0, 6), True)]
-    for phase, (silent, stale) in enumerate(phases):
+    phases = [((2 * pair, 2 * pair + 1), ()) for pair in range(6)] + [((0, 6), None)]
+    # then lone markers ahead of the tie, three lanes at a time, until every lane has sent one
+    phases += [((lane, lane + 4), (lane, lane + 4, lane + 8)) for lane in range(4)]
+    for phase, (silent, lone) in enumerate(phases):
         lanes = [l for l in range(tm.LANES) if l not in silent]
         run.rng.shuffle(lanes)
         fall = len(run.pins) + 4
@@ -677,10 +691,12 @@ def case_align():
         run.core_reset(fall, length)
         first = fall + length + tm.WORK_EDGE - 1
         mark = first + 2 + phase
-        if stale:
+        if lone is None:
+            lone = (silent[0], lanes[0], lanes[1])
+        if lone:
             # three lone markers on three cycles cannot align (agree 1, recent 3), and they have
             # left the span when the tie is voted on
-            for offset, lane in enumerate((silent[0], lanes[0], lanes[1])):
+            for offset, lane in enumerate(lone):
                 run.add_mark(first + 2 + offset, 1 << lane)
             mark = first + 4 + tm.ALIGN_WINDOW - tm.ALIGN_DELAY + 2
         run.add_mark(mark, sum(1 << l for l in lanes[:5]))
@@ -744,6 +760,17 @@ def case_reset_core():
     assert reply[3] == tm.STATUS_ERROR
     if run.ring_time < fall + 60 + 20:
         raise ValueError("read of THR_MIN inside the core reset")
+    run.read_register(tm.REG_THR_MIN, deadline=tm.RESPONSE_DEADLINE)
+
+    # the same with the shortest core reset, over before the ring node has dropped its request: the
+    # core must see the request low once before it takes a new one
+    issue = int(run.ring_time) + 8
+    run.wait_until(issue)
+    packet = tm.register_write(tm.REG_THR_MIN, 0x2345)
+    fall = issue + int((len(packet) - 1 + HANDSHAKE_RESET) * run.ratio)
+    run.core_reset(fall, SHORT_CORE_RESET)
+    reply, _ = run.access(packet, core_in_reset=True, deadline=tm.RESPONSE_DEADLINE)
+    assert reply[3] == tm.STATUS_ERROR
     run.read_register(tm.REG_THR_MIN, deadline=tm.RESPONSE_DEADLINE)
     return run
 
