@@ -27,9 +27,10 @@ picture-final: final
 	convert $(FINAL_PICTURE) -resize 800x -colors 64 $(FINAL_PICTURE)
 
 # HAND-OFF VIEWS
-.PHONY: views
-views:
-	$(MAKE) -C flow views BUILD=$(BUILD)
+# views-check times each corner's model against the flat final database.
+.PHONY: views views-check
+views views-check:
+	$(MAKE) -C flow $@ BUILD=$(BUILD)
 
 # RESET FROM AN UNKNOWN START
 .PHONY: reset-x

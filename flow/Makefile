@@ -139,6 +139,26 @@ views: gds
 		&& cp $(addprefix $(BUILD)/final/$(DESIGN).,v spef gds) $(VIEWS_DIR)/ \
 		&& VIEWS_STEP=check sta -no_init -no_splash -exit flow/views.tcl,$(VIEWS_DIR)/$(DESIGN).gds)
 
+# VIEWS CHECK
+# Each corner's timing model, alone in a wrapper, and the flat final database are timed under mode func,
+# and each port group's worst setup and hold slack must agree. Other models or another final database
+# can be named by absolute path in the three variables below, and -o views leaves the views as they are.
+VIEWS_CHECK_DIR = $(BUILD)/views_check
+VIEWS_CHECK_SS_LIB ?= $(VIEWS_DIR)/$(DESIGN)_ss.lib
+VIEWS_CHECK_FF_LIB ?= $(VIEWS_DIR)/$(DESIGN)_ff.lib
+VIEWS_CHECK_FINAL ?= $(BUILD)/final
+VIEWS_CHECK_INPUTS := $(VIEWS_CHECK_SS_LIB) $(VIEWS_CHECK_FF_LIB) $(VIEWS_CHECK_FINAL)/$(DESIGN).v \
+	$(VIEWS_CHECK_FINAL)/$(DESIGN).spef $(LAYOUT_FILES) $(SDC_FILES) $(ROOT)/scripts/check_views.tcl
+VIEWS_CHECK_RUN = VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_CHECK_SS_LIB=$(VIEWS_CHECK_SS_LIB) \
+	VIEWS_CHECK_FF_LIB=$(VIEWS_CHECK_FF_LIB) VIEWS_CHECK_FINAL=$(VIEWS_CHECK_FINAL) \
+	sta -no_init -no_splash -exit scripts/check_views.tcl
+
+.PHONY: views-check
+views-check: views
+	$(call stage,views_check,$(VIEWS_CHECK_INPUTS),$(foreach corner,slow fast,$(foreach view,model flat,\
+		VIEWS_CHECK_STEP=$(view) VIEWS_CHECK_CORNER=$(corner) $(VIEWS_CHECK_RUN) &&)) \
+		VIEWS_CHECK_STEP=compare $(VIEWS_CHECK_RUN),$(VIEWS_CHECK_DIR)/views_check.rpt)
+
 # RESET FROM AN UNKNOWN START
 # Each reset alone, in four states, on the RTL and on the synthesized netlist. The kit's cell models carry
 # the RVT names, so copies renamed for the LVT and SLVT cells are made in the build folder. A run passes
