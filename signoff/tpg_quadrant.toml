@@ -106,3 +106,20 @@ reason = "the frame uses 1,960 of 2,240 bits, and bits 142 to 159 of every link 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_ring or clk_link to clk_core"
+
+# Hand-off views, written by make views
+[[rebuilt]]
+committed = "views/tpg_quadrant.lef"
+built = "build/flow/views/tpg_quadrant.lef"
+
+[[rebuilt]]
+committed = "views/tpg_quadrant_ss.lib"
+built = "build/flow/views/tpg_quadrant_ss.lib"
+
+[[rebuilt]]
+committed = "views/tpg_quadrant_ff.lib"
+built = "build/flow/views/tpg_quadrant_ff.lib"
+
+[[rebuilt]]
+committed = "views/tpg_quadrant.pins"
+built = "build/flow/views/tpg_quadrant.pins"
