@@ -74,7 +74,7 @@ clean:
 # SIGN-OFF FROM THE SOURCES
 # Every stage to GDS, the whole sign-off run and the project's own checks on the final database. Run it
 # with an empty build folder to show that the build repeats: the record check compares the figures
-# with runs/signoff.csv.
+# with runs/signoff.csv. SIGNOFF_FLAGS=--release applies the release bars.
 .PHONY: signoff
 signoff:
-	scripts/signoff_flow.sh
+	SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' scripts/signoff_flow.sh

@@ -8,6 +8,7 @@ config=${SIGNOFF_CONFIG:-signoff/tpg_quadrant.toml}
 out=${SIGNOFF_RUN_DIR:-build/signoff_run}
 signoff_out=${SIGNOFF_OUT:-build/signoff/full}
 jobs=${SIGNOFF_JOBS:-8}
+flags=${SIGNOFF_FLAGS:-}
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/summary.txt
 
@@ -34,12 +35,13 @@ step() {
 
 # A sign-off run passes only on its verdict line, whatever its exit code.
 signoff_run() {
-  signoff run "$config" -j "$jobs" --out "$signoff_out" | tee "$out/signoff.out"
+  signoff run "$config" -j "$jobs" $flags --out "$signoff_out" | tee "$out/signoff.out"
   grep -q "^SIGNOFF PASS" "$out/signoff.out"
 }
 
 # BUILD
-for stage in synth floorplan pdn place cts route eco final gds; do
+# The views come before the sign-off run, which holds the committed ones equal to them.
+for stage in synth floorplan pdn place cts route eco final gds views; do
   step "$stage" make --no-print-directory "$stage"
   [ "${failed[*]-}" = "" ] || built=0
 done
@@ -53,7 +55,6 @@ step gating-report make --no-print-directory gating-report STAGE=final
 step cell-report make --no-print-directory cell-report STAGE=final
 step scan-sim make --no-print-directory scan-sim SCAN_STAGE=final
 step reset-x make --no-print-directory reset-x
-step views make --no-print-directory views
 step views-check make --no-print-directory views-check
 
 echo
