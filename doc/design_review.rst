@@ -179,15 +179,20 @@ Status of the covering runs
 =================================  ==========================================  ========
 run                                result                                      commit
 =================================  ==========================================  ========
-bench, all twelve runs             pass in Verilator (sign-off bench check)    942e012
-                                   and in the four-state simulator
-bench ``workload``                 84 towers per crossing, latency 15 cycles   942e012
-bench ``phase_other``              frames one cycle later, phase error set     942e012
+bench, all twelve runs             pass in Verilator (sign-off bench check,    8945483
+                                   run r07)
+bench, all twelve runs             pass in the four-state simulator, run by    6980fdf
+                                   hand
+bench ``workload``                 84 towers per crossing, latency 15 cycles   8945483
+bench ``phase_other``              frames one cycle later, phase error set,    8945483
+                                   realign in mid-traffic
+sign-off mutants                   29 of 30 caught, 20 of 20 in control logic  8945483
 layout check (R10)                 0 failed on the placed design               942e012
-static drop (R11)                  0.38% at sign-off, workload activity        942e012
+static drop (R11)                  0.38% at sign-off, workload activity (r07)  8945483
 placed timing (R12)                WNS +43.3 ps at SS, ideal clocks            942e012
-routed timing (R12)                setup +86.1 ps at SS (sign-off slack)       942e012
+routed timing (R12)                setup +86.1 ps at SS (sign-off slack, r07)  8945483
 first synthesis (R5)               39,053 cells at T = 3 (r01)                 4a99d55
-enable slack (R1)                  +156.0 ps at worst on the routed database   942e012
-reset structure (S2)               sign-off crossings pass, reset scheme       942e012
+enable slack (R1)                  +170.6 ps at worst on the final database    8945483
+                                   (r07)
+reset structure (S2)               sign-off crossings pass, reset scheme (r07) 8945483
 =================================  ==========================================  ========

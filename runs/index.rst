@@ -75,3 +75,25 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 6,964
      - ``r05_full_flow.rst``
+   * - r06
+     - 34f6292
+     - GDS, sign-off
+     - 46,597
+     - +86.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 6,941
+     - ``r06_hold_correlation.rst``
+   * - r07
+     - 8945483
+     - ``make signoff``, fresh clone
+     - 46,597
+     - +86.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 6,941
+     - ``r07_make_signoff.rst``
