@@ -194,5 +194,6 @@ routed timing (R12)                setup +86.1 ps at SS (sign-off slack, r07)  8
 first synthesis (R5)               39,053 cells at T = 3 (r01)                 4a99d55
 enable slack (R1)                  +170.6 ps at worst on the final database    8945483
                                    (r07)
-reset structure (S2)               sign-off crossings pass, reset scheme (r07) 8945483
+reset structure (S2)               sign-off crossings pass, reset scheme       8945483
+                                   (r07)
 =================================  ==========================================  ========
