@@ -15,21 +15,21 @@ sign-off's FF SPEF. Everything else was the same: netlist, libraries,
 constraints and propagated clocks. The ten worst hold endpoints at sign-off,
 in ps:
 
-=================================================  =======  =====  ======  ======  ======  =======
-endpoint (all clk_core)                            sign-off  flow  offset  launch  data    capture
-                                                                           clock           clock
-=================================================  =======  =====  ======  ======  ======  =======
-``g_lane[0].u_lane.window[14]/SI``                  6.06    15.58    9.52   +3.24   +1.37   -4.75
-``g_lane[6].u_lane.in_word[1]/D``                   6.19    13.44    7.25   +1.40   +0.14   -5.77
-``g_lane[6].u_lane.window_active[13]/SI``           6.54    15.89    9.35   +3.01   +0.42   -5.75
-``g_lane[6].u_lane.window_active[14]/SI``           6.69    16.27    9.58   +3.01   +0.66   -5.74
-``g_lane[0].u_lane.window[7]/SI``                   6.75    15.79    9.04   +3.22   +0.95   -4.71
-``g_lane[6].u_lane.lin_word[17]/SI``                7.27    17.12    9.85   +3.37   +0.58   -5.73
-``g_lane[0].u_lane.lin_word[0]/SI``                 7.83    15.60    7.77   +1.72   +0.66   -5.22
-``g_lane[6].u_lane.lin_word[10]/SI``                7.95    15.89    7.94   +1.51   +0.22   -5.97
-``g_lane[6].u_lane.window[19]/SI``                  8.03    17.61    9.58   +3.00   +0.66   -5.74
-``g_lane[6].u_lane.window[13]/SI``                  8.06    17.75    9.69   +2.98   +0.79   -5.73
-=================================================  =======  =====  ======  ======  ======  =======
+=============================================  ========  ======  ======  ======  ======  =======
+endpoint (all clk_core)                        sign-off  flow    offset  launch  data    capture
+                                                                         clock           clock
+=============================================  ========  ======  ======  ======  ======  =======
+``g_lane[0].u_lane.window[14]/SI``             6.06      15.58   9.52    +3.24   +1.37   -4.75
+``g_lane[6].u_lane.in_word[1]/D``              6.19      13.44   7.25    +1.40   +0.14   -5.77
+``g_lane[6].u_lane.window_active[13]/SI``      6.54      15.89   9.35    +3.01   +0.42   -5.75
+``g_lane[6].u_lane.window_active[14]/SI``      6.69      16.27   9.58    +3.01   +0.66   -5.74
+``g_lane[0].u_lane.window[7]/SI``              6.75      15.79   9.04    +3.22   +0.95   -4.71
+``g_lane[6].u_lane.lin_word[17]/SI``           7.27      17.12   9.85    +3.37   +0.58   -5.73
+``g_lane[0].u_lane.lin_word[0]/SI``            7.83      15.60   7.77    +1.72   +0.66   -5.22
+``g_lane[6].u_lane.lin_word[10]/SI``           7.95      15.89   7.94    +1.51   +0.22   -5.97
+``g_lane[6].u_lane.window[19]/SI``             8.03      17.61   9.58    +3.00   +0.66   -5.74
+``g_lane[6].u_lane.window[13]/SI``             8.06      17.75   9.69    +2.98   +0.79   -5.73
+=============================================  ========  ======  ======  ======  ======  =======
 
 The last three columns are the flow's arrival minus sign-off's: the launch
 clock at the register's clock pin, the data path from there, and the
