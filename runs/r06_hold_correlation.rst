@@ -48,14 +48,14 @@ router's file holds 9% more capacitance and 2% less resistance. On the trunk
 nets, with their 0.16 um wires on M6 and M7, it holds about 1.7 times the
 capacitance and half the resistance:
 
-=========================  =================  =================
-net                        router's file      sign-off
-=========================  =================  =================
-``clk_core_trunk_east``    33.8 fF, 1,501 ohm  19.8 fF, 2,834 ohm
-``clk_core_trunk_west``    21.9 fF, 1,303 ohm  13.9 fF, 2,084 ohm
-``clk_core_trunk_root``    15.8 fF, 480 ohm    8.5 fF, 1,142 ohm
-``clk_link_trunk_east``    29.8 fF, 810 ohm    17.7 fF, 1,932 ohm
-=========================  =================  =================
+=========================  ===================  ===================
+net                        router's file        sign-off
+=========================  ===================  ===================
+``clk_core_trunk_east``    33.8 fF, 1,501 ohm   19.8 fF, 2,834 ohm
+``clk_core_trunk_west``    21.9 fF, 1,303 ohm   13.9 fF, 2,084 ohm
+``clk_core_trunk_root``    15.8 fF, 480 ohm     8.5 fF, 1,142 ohm
+``clk_link_trunk_east``    29.8 fF, 810 ohm     17.7 fF, 1,932 ohm
+=========================  ===================  ===================
 
 The cut resistances play a small part. OpenROAD's extraction without them
 read +6.21 ps, and with them +6.06 ps, as at sign-off. The router's
