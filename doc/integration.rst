@@ -1,0 +1,414 @@
+tpg_quadrant integration
+========================
+
+tpg_quadrant is a flat ASAP7 block that builds the towers of one quadrant of the trigger at
+1122.2 MHz. The chip places four copies, each with its own 12 input lanes and 8 link lanes, on one
+configuration ring. These notes cover what the chip needs to place, feed, clock, reset, load and test
+the copies. The ports and registers are in "tpg_quadrant interface" and the function in
+"tpg_quadrant specification".
+
+Every figure names its source. "r07" is run r07, in which ``make signoff`` rebuilt the block from a
+fresh clone at commit 8945483, from synthesis to GDS, and then ran the whole sign-off and the
+project's own checks on the final database, ``make views`` and ``make views-check`` included. Every
+step passed, and the sign-off verdict was SIGNOFF PASS.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database. The abstract, the two timing models and the
+pin order file are committed under ``views/``, and sign-off's rebuilt check holds them equal to a
+fresh build. The committed files are the ones that r07 built. The netlist, parasitics, layout and
+constraints are copies that the same command leaves in ``build/flow/views/``.
+
+========================================  ============================================
+file                                      contents
+========================================  ============================================
+``views/tpg_quadrant.lef``                abstract
+``views/tpg_quadrant_ss.lib``             timing model, SS
+``views/tpg_quadrant_ff.lib``             timing model, FF
+``views/tpg_quadrant.pins``               pin order
+``build/flow/views/tpg_quadrant.v``       final netlist
+``build/flow/views/tpg_quadrant.spef``    final parasitics, the file that sign-off times
+``build/flow/views/tpg_quadrant.gds``     merged layout
+``build/flow/views/sdc/``                 constraints, ``common.sdc``, ``func.sdc``, ``shift.sdc``
+========================================  ============================================
+
+Abstract
+--------
+
+``tpg_quadrant.lef`` is a block of the die size with its origin at the lower left corner.
+
+=====================  ==============================================================  ======
+item                   value                                                           source
+=====================  ==============================================================  ======
+die                    251.424 x 127.440 um (32,041.5 um\ :sup:`2`)                    r07
+core                   247.104 x 123.120 um, lower left corner at (2.16, 2.16) um      r07
+signal ports           407 (204 west, 160 east, 43 north, none south)                  r07
+pin layers             M4 on the west and east edges, M5 on the north edge             r07
+pin shape              0.024 um wide, 0.084 um deep, on the die edge                   r07
+pin pitch              0.576 and 0.624 um in turn (west), 0.768 um (east),             r07
+                       0.576 um (north)
+obstructions           M1 to M9, LVTN, LVTP, SLVTN and SLVTP, each over the whole die  r07
+supply pins            VDD and VSS, on M9 under the bump pads (51 and 34 shapes)       r07
+=====================  ==============================================================  ======
+
+Nothing of the chip can be routed over a copy, on any layer, so the chip's wiring to and between the
+copies runs in channels around them. The margin of 2.16 um between core and die holds pin escapes
+only. There is no supply ring.
+
+The pin order file ``tpg_quadrant.pins`` lists every signal port with its side, its order along the
+side, its direction, layer and the centre of its shape in um from the lower left corner. It is read
+from the final DEF by ``scripts/pin_order.py``, and ``make views`` fails if it, the abstract or a
+timing model disagrees with the port table of the interface. The sides are:
+
+* west: ``lane_data`` and ``lane_mark``, lane 0 at the south, each lane's 16 data bits and then its
+  marker, y from 3.468 to 123.996 um,
+* east: ``link_data``, bit 0 at the south, y from 3.516 to 123.900 um,
+* north: ring, resets, clocks and scan, x from 113.628 to 137.820 um, inside the opening of the north
+  row of SRAMs.
+
+Supply mesh
+~~~~~~~~~~~
+
+The grid runs from the cell rails up to an M8 and M9 mesh and is fed only at the bumps. On both
+layers VDD and VSS alternate every 2.7 um. The straps below M8 are internal.
+
+=====  ==========  ======  =============  ==================================================  ======
+layer  direction   width   pitch per net  strap centres                                       source
+=====  ==========  ======  =============  ==================================================  ======
+M8     horizontal  1.6 um  5.4 um         23 per net, VDD at y = 5.204 to 124.004 um,         r07
+                                          VSS at y = 2.504 to 121.304 um
+M9     vertical    1.6 um  5.4 um         46 per net, VDD at x = 5.86 to 248.86 um,           r07
+                                          VSS at x = 3.16 to 246.16 um
+=====  ==========  ======  =============  ==================================================  ======
+
+M9 takes the bumps. Each rail has its own lattice with a pitch of 50 um, VSS is offset from VDD by
+25 um in x and in y, and the lattice is centred on the die. Only sites whose 16 um square pad lies
+wholly on the die are used. Under each pad outline the M9 straps of the pad's net are pins of that net
+in the abstract, and the chip's V9 and Pad layers land on them. The grid has no other feed.
+
+=====  ==============================  ======================  ====  ======
+rail   pad centres x (um)              pad centres y (um)      pads  source
+=====  ==============================  ======================  ====  ======
+VDD    13.212 + 50 i, i = 0 to 4       13.72, 63.72, 113.72    15    r07
+VSS    38.212 + 50 i, i = 0 to 4       38.72, 88.72            10    r07
+=====  ==============================  ======================  ====  ======
+
+A copy must sit with its pads on the chip's bumps of the same net. In R0 and MX the VDD columns lie
+13.212 um (modulo 50 um) east of the copy's origin, and in MY and R180 38.212 um. The VDD rows lie
+13.72 um (modulo 50 um) north of the origin in every orientation, because the lattice is centred in
+the die height. The closest pitches are therefore 300 um for two R0 copies side by side, 275 um for
+an R0 and an MY copy side by side, and 150 um for copies above one another.
+
+The abstract also shows the ends of the thin M7 straps, 32 x 32 nm on the north and south die edges,
+as VDD and VSS pins. They are not feeds, since the straps only run to the edge for a via rule, and the
+drop below was analysed with the M9 pads alone.
+
+Clocks
+------
+
+All clocks enter on the north edge, on M5. Each goes through a port buffer and a root mux, which
+selects clk_scan when ``scan_mode`` is high, to a root buffer just below the pins. The trunks of
+clk_core and clk_link run west and east along y = 64.8 um.
+
+=========  =================  ============================================  ======  ===============
+clock      pin centre x (um)  period                                        mode    pin capacitance
+                                                                                    SS / FF (fF)
+=========  =================  ============================================  ======  ===============
+clk_ring   124.572            20 ns (50 MHz), asynchronous to the others    func    2.57 / 3.07
+clk_core   125.724            891 ps (1122.2 MHz)                           func    2.61 / 3.10
+clk_link   126.300            1782 ps, from the PLL of clk_core             func    2.53 / 3.03
+clk_scan   127.452            10 ns (100 MHz)                               shift   2.53 / 3.03
+=========  =================  ============================================  ======  ===============
+
+Pin positions and capacitances are from r07 (pin order file and timing models). The block was
+closed with each clock ideal at its pin, a ``BUFx2_ASAP7_75t_R`` driving it, and 27 ps of setup and
+8 ps of hold uncertainty on every clock. Hold is closed at FF to +5 ps or more on sign-off's
+extraction, and r07 reads +5.1 ps at FF in both modes. The margin is kept for the hold that a block
+loses when a top times it flat with its neighbours.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The chip's tree sees each copy's clock pins as sinks with the insertion below, in mode func (mode
+shift for clk_scan).
+
+=========  ==================  ==================  ==========================================
+clock      sign-off arrival    sign-off arrival    timing models, min to max clock tree path,
+           at SS (r07)         at FF (r07)         SS / FF (r07)
+=========  ==================  ==================  ==========================================
+clk_core   258.9 ps            163.9 ps            225.9 to 282.5 ps / 142.8 to 187.1 ps
+clk_link   278.4 ps            175.3 ps            230.5 to 276.8 ps / 143.8 to 176.6 ps
+clk_ring   251.3 ps            158.5 ps            223.4 to 248.5 ps / 144.4 to 158.5 ps
+clk_scan   258.8 ps            163.8 ps            not in the models
+=========  ==================  ==================  ==========================================
+
+The sign-off arrivals are sign-off's clock arrival figures, the mean arrival at the registers behind
+the ports of each clock. The model figures are the rising-edge arcs at the smallest input slew of
+their tables. The clock report of r07 (``make clock-report STAGE=final``, without derates and with
+the port driver of the constraints) reads 294.7 ps at the worst register of clk_core and 291.1 ps at
+that of clk_link at SS, against a limit of 350 ps.
+
+Balance of clk_core and clk_link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_link must rise with every second rising edge of clk_core, from the same PLL. Paths cross between
+the two in both directions: the framer's link word (FRM on clk_core) into the link output register
+(LNK on clk_link), and the link toggle and the scan lockup latch of chain 7 back into clk_core. These
+paths are inside the block, so the timing models do not carry them and the chip's timing cannot see
+them. Whatever skew the chip's tree leaves between the clk_core and clk_link pins of one copy comes
+straight off their slack:
+
+==========================  ============  ==========  ==========  =============
+direction                   setup at SS   hold at SS  hold at FF  source
+==========================  ============  ==========  ==========  =============
+clk_core to clk_link        +609.2 ps     +48.0 ps    +15.9 ps    r07, measured
+clk_link to clk_core        +276.8 ps     +66.9 ps    +23.0 ps    r07, measured
+==========================  ============  ==========  ==========  =============
+
+These are the worst paths of ``report_checks`` between the two clocks, both ways. We measured them
+on the r07 final database with ``sta``, one corner per session, from the final netlist and SPEF, the
+kit's libraries of the corner and the constraints of mode func. The final SPEF is the file that
+sign-off times, and the sign-off of r07 reads the same +15.9 ps at FF on the worst clk_core to
+clk_link endpoint (``u_framer.lnk[9]``) and +23.0 ps on the link toggle into clk_core. The slacks
+already hold the skew that the block spends itself. Its 325 crossing registers (180 on clk_core, 145
+on clk_link) spread over 18.4 ps at SS, and the worst launch and capture pair is 13.0 ps apart (r07
+clock report, limit 80 ps).
+
+The chip's tree must therefore deliver clk_core and clk_link to the pins of each copy with their
+rising edges at most 15 ps apart at FF, whichever comes first, and at most 48 ps apart at SS. Balance
+the two at the pins, not at the registers, since the trees inside are already balanced against each
+other.
+
+Link phase
+~~~~~~~~~~
+
+The phase of clk_link is a boundary condition of the interface (tpg_quadrant interface, Ports). A
+link edge must coincide with the clk_core edge that captures the slot-27 marker, which starts cycle
+c0 of every crossing. A crossing is 28 core cycles, so a phase that is right once stays right. The
+chip's clk_link divider and the lane sources of a copy must agree on which core edges are even, and
+copies on one clk_link net need their slot 0 on core cycles of the same parity.
+
+In the other phase the block still runs. The framer loads each link word one core edge later from the
+held towers, so every word leaves one core cycle later. The latency is then 16 cycles instead of 15
+(r07 sign-off bench, runs ``workload`` and ``phase_other``). The link phase error (``STATUS[2]``,
+sticky) is set and is carried in bit 23 of every frame header. A write of ``CONTROL[2]`` clears it,
+but the next frame sets it again as long as the phase stays wrong. We read ``STATUS`` of every copy
+after alignment at bring-up, and bit 2 must be 0. A restart of the chip's divider can move the phase,
+and the bit shows it.
+
+Resets
+------
+
+Each domain has its own reset pin, asserted low and asynchronously. Each synchronizer is two flops
+with an asynchronous clear (``DFFASRHQN``) followed by two plain flops, so both edges of the domain's
+reset leave on its clock. A domain is cleared at the third rising edge of its clock after the pin
+falls and works from the fifth rising edge after the pin rises.
+
+==========  ======================================  ==================================================
+reset       synchronizers (clock)                   alone, it
+==========  ======================================  ==================================================
+rst_core_n  ``u_reset_core`` (clk_core)             clears the datapath, slot counter, framer, status
+                                                    bits and a pending SRAM access, keeps the
+                                                    configuration and the SRAMs, and sets
+                                                    ``link_data`` to zero. Ring accesses to the core
+                                                    answer with the error status. The counter aligns
+                                                    again after the release.
+rst_link_n  ``u_reset_link`` (clk_link)             sets ``link_data`` to zero while the core runs
+                                                    on. Frames restart whole at the first word 0 after
+                                                    the link domain works.
+rst_ring_n  ``u_reset_ring`` (clk_ring) and         clears the ring node and, through the second
+            ``u_reset_ring_core`` (clk_core)        synchronizer, every configuration register and a
+                                                    pending SRAM access. Frames go on with the cleared
+                                                    settings. A packet cut by the reset is dropped.
+==========  ======================================  ==================================================
+
+The reset pins reach only the clear pins of the synchronizers, within 891 ps inside the block, and
+removal is not checked. The chip needs no timing relation between a reset and its clock, and a reset
+can be shared by the four copies. In ``scan_mode`` every synchronizer is held released.
+
+At power-up:
+
+#. Start every functional clock with ``scan_mode`` and ``scan_en`` low.
+#. Hold all three resets low for at least four cycles of their own clock, 80 ns for clk_ring.
+#. Release them in any order.
+#. Start configuration once rst_core_n and rst_ring_n have been high for five edges of clk_core and
+   of clk_ring. The ring node takes a header only after a cycle with ``ring_in_valid`` low.
+
+Configuration ring
+------------------
+
+The four copies are one daisy chain on clk_ring. The controller drives ``ring_in_data`` and
+``ring_in_valid`` of copy 0, the ring outputs of copy n drive the ring inputs of copy n + 1, and copy
+3 drives the controller.
+
+Copies are addressed by the hop count in byte 0 of a request. Copy n takes a request sent with hop
+count n, and every copy before it forwards the request with the count one lower. Responses are
+forwarded unchanged, so they reach the controller through the copies downstream. A copy forwards
+every packet that is not its own exactly two ring cycles later, so a request and its response pass
+the other three copies and spend 6 ring cycles in them, whichever copy answers. The controller keeps
+one request outstanding on the whole chain. The packet format is in "tpg_quadrant specification",
+section Configuration ring, and the registers, SRAM access words and collisions are in
+"tpg_quadrant interface", sections Registers and Collisions.
+
+The ring ports have 10 ns budgets in and out of the 20 ns period. The chip times the hops between
+copies with the timing models, which carry the arcs of the ring ports, so the skew of clk_ring
+between neighbouring copies is checked there.
+
+Loading order
+~~~~~~~~~~~~~
+
+After rst_ring_n every register is 0, so every lane is unmasked, page 0 of the map is selected and
+every threshold is 0. An SRAM waits for a ring access until its lane, or the map, has no data
+crossing, so we mask the lanes before loading and unmask them last:
+
+#. Write ``LANE_MASK`` = 0xFFF. No crossing then carries data, so each SRAM access is performed at
+   once, and the counter cannot align before the setup is complete.
+#. Write the 256 words of each lane's LUT. Each SRAM access answers with the status pending, and
+   a second one is refused as busy while it is pending, so wait for ``STATUS[1]`` to fall before the
+   next.
+#. Write the map words of both pages, addresses 0 to 27 and 32 to 59. Addresses 28 to 31 and 60 to
+   63 are not read.
+#. Write ``WINDOW_l``, ``FRACTIONS``, ``THR_MIN``, ``THR_PROMPT``, ``THR_DELAYED``, ``ET_SHIFT``
+   and the page in ``CONTROL[0]``.
+#. Read back what is needed through ``READBACK``.
+#. Write ``LANE_MASK`` with the lanes that carry data. The counter aligns on their markers, and the
+   first frame sent has crossing number 0.
+#. Read ``STATUS``. Bit 0 must be 1 and bit 2 must be 0.
+
+The copies are loaded one after the other. In running operation a new map goes into the page not in
+use and takes effect with a write of ``CONTROL[0]``, taken with the marker that opens a crossing. Map
+and LUT writes still wait for crossings without data on their SRAM, or a LUT can be rewritten after
+its lane is masked. Thresholds, fractions and windows can be written at any time and apply to whole
+crossings in each stage. rst_core_n keeps the registers and the SRAM contents. rst_ring_n clears the
+registers but leaves the SRAM contents, so after a ring reset only steps 4, 6 and 7 are repeated.
+
+Scan
+----
+
+``scan_mode`` puts every clock root on clk_scan and holds the reset synchronizers released.
+``scan_en`` shifts and opens every regional clock gate. Both are low in mode func, and ``scan_mode``
+changes only while all four clocks are low, because the clock roots are plain muxes.
+
+=============  =====  ====================================================================
+port           width  use
+=============  =====  ====================================================================
+clk_scan       1      shift clock, 10 ns
+scan_mode      1      test mode, static
+scan_en        1      shift enable
+scan_in        8      chain inputs, 4 ns budget from the mean clk_scan arrival
+scan_out       8      chain outputs, 4 ns budget
+=============  =====  ====================================================================
+
+There are eight chains with 7,687 scan flops and 2 lockup latches (r07). The reset synchronizers' 8
+flops keep their asynchronous clear and are on no chain.
+
+=========  ======  ========================================  ======================================
+chain      flops   domains along the chain                   lockup latch
+=========  ======  ========================================  ======================================
+0 to 4, 6  961     clk_core                                  none
+5          961     353 on clk_ring, then 608 on clk_core     ``scan_lockup_5_0``, after position 352
+7          960     145 on clk_link, then 815 on clk_core     ``scan_lockup_7_0``, after position 144
+=========  ======  ========================================  ======================================
+
+Chain figures are from r07 (``build/flow/place/scan_chains.json``, written by ``make place``). A
+lockup latch is clocked by the clock of the flop before it and is open while that clock is low, so
+the next domain takes the bit half a period later whatever the skew between the two trees. Every
+chain ends on clk_core. Each scan input takes the inverted output of the flop before it, so the data
+inverts at every stage, and the file gives the order and polarity of every flop.
+
+In mode shift the functional clocks are low, the resets are high and the functional inputs are
+ignored. ``link_data`` and the ring outputs toggle during a shift. The worst shift slack is +4.76 ns
+for setup at SS and +5.1 ps for hold at FF (r07), and a shift through all eight chains of the final
+netlist passes (r07, ``make scan-sim``). Capture, with ``scan_mode`` high and ``scan_en`` low, is not
+a timing mode of its own. The timing models hold mode func only, so shift at the chip level is timed
+to the budgets above.
+
+Power
+-----
+
+================================================  ==================  ======
+figure                                            value               source
+================================================  ==================  ======
+power on the workload, mode func, TT              39.5 mW             r07
+of which in the 13 SRAMs                          36.1 mW             r07
+stated SRAM powers, added to each instance        2.5 mW a LUT SRAM,  sign-off
+                                                  4.0 mW the map      configuration
+static drop, VDD                                  0.32%, 2.24 mV      r07
+static drop, VSS                                  0.38%, 2.65 mV      r07
+================================================  ==================  ======
+
+The SRAMs are the kit's placeholder macros, so the sign-off adds the stated powers, 34 mW for the
+thirteen SRAMs, to what their Liberty gives. Power and drop are estimates for that reason, and most
+of the power is in that assumption. The drop was solved at the workload's power with each rail fed
+only at its M9 pin shapes under the pads, taken as ideal supplies, against a limit of 3% of 0.7 V.
+The chip's own drop up to the bumps comes on top. Four copies draw 158 mW on this workload.
+
+Timing views
+------------
+
+``tpg_quadrant_ss.lib`` (SS, 0.63 V, 100 C) and ``tpg_quadrant_ff.lib`` (FF, 0.77 V, 0 C) are
+written from the final database and the final SPEF, which is OpenROAD's extraction of the final DEF
+with the kit's cut resistances and the same file that sign-off times. Each corner is written in a
+session of its own, because with both corners loaded the FF model takes the clock-to-output of SS.
+Each session reads a copy of mode func without its ``set_driving_cell`` lines. With them, every arc
+would count the driver of the clock pin, and the chip adds its own driver to every pin again.
+
+The chip times the ports against the models' arcs, and the port budgets of the interface
+(tpg_quadrant interface, Ports) are what the block was closed to. Because a model keeps only one
+early and one late insertion delay per clock, a top that checks the ports against the budgets must
+count them from the model's insertion delay of the port's clock, the late one for setup and the early
+one for hold, as flat timing of the block does. Counted from the clock pin instead, lane setup at SS
+reads about 280 ps too good (r07).
+
+The models rest on the following:
+
+* The SRAMs have typical timing only, used at every corner with a derate of 10% (0.90 early, 1.10
+  late). Paths through the SRAMs are estimates in both models.
+* They hold mode func only. Mode shift is not modelled.
+* Paths inside the block, such as the crossings of clk_core and clk_link, are not in them.
+* The model writer leaves out exceptions given with ``-through`` or ``-to`` and warns that the models
+  may then be tighter than the block.
+* The area in the models is 16,714.3 um\ :sup:`2`, the cells and SRAMs. The footprint is that of
+  the abstract.
+
+=========================================  ===========  ===========  ======
+figure                                     SS model     FF model     source
+=========================================  ===========  ===========  ======
+setup slack in the model's session         +76.2 ps     +305.5 ps    r07
+hold slack in the model's session          +14.7 ps     +5.1 ps      r07
+least clock-to-output of ``link_data``     342.6 ps     208.9 ps     r07
+=========================================  ===========  ===========  ======
+
+Views check
+~~~~~~~~~~~
+
+``make views-check`` times each corner's model alone in a wrapper and the flat final database, both
+under the port budgets of mode func, and fails where the worst setup or hold slack of a port group
+differs between the two by more than 20 ps. The two cannot agree exactly, because the model writer
+folds each register's own clock arrival into the port arcs and keeps one early and one late insertion
+delay per clock. The model's budgets can then only be counted from that insertion delay, while flat
+timing counts them from the register nearest the mean arrival. On the r05 database the arcs alone
+agreed within 6 ps and the whole figures within 14.3 ps, and 20 ps leaves room above that.
+
+The reset bounds (``set_max_delay 891 -ignore_clock_latency`` on the reset pins) read 220 ps (SS)
+and 140 ps (FF) more slack in the model than flat (r07), because the model's reset arcs already
+contain the clock arrival at the synchronizers. The check moves them back by the early insertion
+delay of the capturing clock, and a top that bounds the resets in the same way must do likewise.
+
+The figures of r07, in ps, model / flat, with both corrections applied to the model:
+
+=============  ===============  =============  ===============  =============
+port group     setup at SS      hold at SS     setup at FF      hold at FF
+=============  ===============  =============  ===============  =============
+lane_inputs    133.4 / 143.6    14.0 / 17.3    286.9 / 303.1    3.3 / 7.8
+ring_inputs    9022.8 / 9018.8  50.5 / 47.9    9465.8 / 9463.9  19.1 / 17.1
+resets         850.0 / 860.1    none           869.5 / 874.7    none
+link_outputs   775.1 / 789.2    96.8 / 82.4    862.8 / 871.5    51.9 / 38.4
+ring_outputs   9690.1 / 9701.5  148.7 / 152.2  9831.1 / 9837.8  71.4 / 74.6
+scan_outputs   220.4 / 212.6    114.9 / 113.6  369.3 / 355.0    55.6 / 52.7
+=============  ===============  =============  ===============  =============
+
+The scan inputs have no arc in either view. The largest difference is 16.2 ps, lane input setup at
+FF. Lane input hold at FF reads +3.3 ps in the model against +7.8 ps flat, so a top timed with the FF
+model sees 4.5 ps less hold at the lane inputs than the block has.
