@@ -291,8 +291,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the block that a top level needs into ``build/flow/views/``. It
-starts from the final database and the GDS, and the figures below are those of run r05's final
-database.
+starts from the final database and the GDS, and the figures below are those of run r07's final
+database. The abstract, the two timing models and the pin order are also committed in ``views/``, and
+the sign-off rebuilt check holds them equal to the ones just built.
 
 =============================  ==============================================================
 file                           content and origin
@@ -304,7 +305,7 @@ file                           content and origin
 ``tpg_quadrant.pins``          side, order, layer and centre of every signal port, read from the
                                final DEF by ``scripts/pin_order.py``
 ``tpg_quadrant.v``             final netlist, without fill, decap and tap cells
-``tpg_quadrant.spef``          extracted parasitics of the final stage
+``tpg_quadrant.spef``          parasitics of the final stage, extracted by OpenROAD as at sign-off
 ``tpg_quadrant.gds``           merged GDS
 ``sdc/``                       the constraints of modes func and shift, as in ``constraints/``
 =============================  ==============================================================
@@ -330,9 +331,10 @@ The stage ends with a check in the timer alone, which fails the target on any mi
 * each timing model reads without error and has every port with the direction of the DEF,
 * the least clock-to-output of ``link_data`` is larger at SS than at FF.
 
-On run r05 the models' own sessions read a setup slack of 72.3 ps and a hold slack of 24.5 ps at SS,
-and 314.1 ps and 12.8 ps at FF. The least clock-to-output of ``link_data`` is 344.7 ps in the SS model
-and 204.4 ps in the FF model.
+On run r07 the models' own sessions read a setup slack of 76.2 ps and a hold slack of 14.7 ps at SS,
+and 305.5 ps and 5.1 ps at FF. The least clock-to-output of ``link_data`` is 342.6 ps in the SS model
+and 208.9 ps in the FF model. ``make views-check`` compares the models with the flat timing of the
+final database, as ``integration.rst`` describes.
 
 The check was seen failing on a copy of the views whose abstract lacked the port ``lane_mark[3]``: it
 reported that one fault and exited 1.
