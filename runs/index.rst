@@ -97,3 +97,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 6,941
      - ``r07_make_signoff.rst``
+   * - r08
+     - a2c95b6
+     - release 1.0, ``make signoff`` with the release bars, fresh clone
+     - 46,597
+     - +86.1
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 6,941
+     - ``r08_release.rst``

@@ -139,7 +139,7 @@ no unknown output after each reset          pass            RTL and netlist
 
 The layout reports now read the final SPEF of OpenROAD's extraction (run
 r06). On r05, with the router's extraction, the skew over the regions read
-25.2 ps. The per-region report is ``r07_clock_latency_skew.txt``.
+25.2 ps. The per-region report of this run equals that of the release run, ``r08_clock_latency_skew.txt``.
 
 Views check (``build/flow/views_check/views_check.rpt``), slacks in ps, the
 model's figure less the flat one:
