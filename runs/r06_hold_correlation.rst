@@ -104,3 +104,20 @@ flow's worst setup at SS               +72.3 ps            +76.2 ps
 The final SPEF of the flow and sign-off's FF SPEF of run r06 are the same
 file apart from the date in the header. Timed in the same session, every one
 of the ten worst endpoints reads the same slack to 0.01 ps.
+
+Sign-off
+--------
+
+The whole sign-off ran on the rebuilt database with ``--record`` and wrote
+the new figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS tpg_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS runs from ``u_slot_control.busy[9]`` to
+``u_sorter.list[384]`` (+86.1 ps, as on r05). The worst hold path at FF is
+now the scan connection from ``u_tower.total_ts3[21]`` to
+``u_sorter.done_list[150]`` (+5.1 ps), whose capture clock passes the sorter
+gate after the launch passes the tower gate. Runs r07 and r08 quote both
+paths. The rebuilt check had no view listed yet, and record does not compare
+in a run that writes the file. The other checks that did not apply are
+explained in the README.
