@@ -75,6 +75,55 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# Scan capture: every register on clk_scan; inputs and outputs at the tester's timing, against the mean clk_scan arrival
+[[timing.clock]]
+name = "clk_scan"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+optional = true
+
+[[timing.port]]
+name = "lane_*"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+optional = true
+
+[[timing.port]]
+name = "link_*"
+modes = ["capture"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+optional = true
+
+[[timing.port]]
+name = "ring_*"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+optional = true
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+optional = true
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+optional = true
+
 [[goal]]
 figure = "bench_towers_per_crossing"
 min = 84
