@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/tpg_quadrant.toml
 BUILD ?= $(CURDIR)/build/flow
+FLOW = $(MAKE) -C flow -f eco.mk BUILD=$(BUILD)
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
@@ -12,12 +13,18 @@ all: place
 
 # FLOW
 synth floorplan pdn place ir equiv:
-	$(MAKE) -C flow $@ BUILD=$(BUILD)
+	$(FLOW) $@
 
 # CLOCK TREE, ROUTING AND GDS
 .PHONY: cts route eco final gds picture-final
 cts route eco final gds:
-	$(MAKE) -C flow $@ BUILD=$(BUILD)
+	$(FLOW) $@
+
+# CAPTURE ECO
+# Release 1.1: delay cells ahead of the lane input registers of the final database, for hold in capture.
+.PHONY: capture-eco
+capture-eco:
+	$(FLOW) $@
 
 # Layout picture of the routed and filled design.
 FINAL_PICTURE ?= runs/layout_final.png
@@ -30,23 +37,23 @@ picture-final: final
 # views-check times each corner's model against the flat final database.
 .PHONY: views views-check
 views views-check:
-	$(MAKE) -C flow $@ BUILD=$(BUILD)
+	$(FLOW) $@
 
 # RESET FROM AN UNKNOWN START
 .PHONY: reset-x
 reset-x:
-	$(MAKE) -C flow reset-x BUILD=$(BUILD)
+	$(FLOW) reset-x
 
 # SCAN SHIFT SIMULATION
 .PHONY: scan-sim
 scan-sim:
-	$(MAKE) -C flow scan-sim BUILD=$(BUILD)
+	$(FLOW) scan-sim
 
 # LAYOUT REPORTS
 # STAGE names the database: place, cts, route (default) or final.
 .PHONY: clock-report gating-report cell-report
 clock-report gating-report cell-report:
-	$(MAKE) -C flow $@ BUILD=$(BUILD)
+	$(FLOW) $@
 
 # CHECKS
 test:
@@ -69,7 +76,7 @@ picture: place
 	convert $(PICTURE) -resize 800x -colors 64 $(PICTURE)
 
 clean:
-	$(MAKE) -C flow clean BUILD=$(BUILD)
+	$(FLOW) clean
 
 # SIGN-OFF FROM THE SOURCES
 # Every stage to GDS, the whole sign-off run and the project's own checks on the final database. Run it
