@@ -40,14 +40,20 @@ views views-check:
 	$(FLOW) $@
 
 # RESET FROM AN UNKNOWN START
-.PHONY: reset-x
-reset-x:
-	$(FLOW) reset-x
+.PHONY: reset-x reset-x-eco
+reset-x reset-x-eco:
+	$(FLOW) $@
 
 # SCAN SHIFT SIMULATION
 .PHONY: scan-sim
 scan-sim:
 	$(FLOW) scan-sim
+
+# SCAN CAPTURE SIMULATION
+# CAPTURE_STAGE names the netlist (capture_eco by default, or final).
+.PHONY: capture-sim
+capture-sim:
+	$(FLOW) capture-sim
 
 # LAYOUT REPORTS
 # STAGE names the database: place, cts, route (default) or final.

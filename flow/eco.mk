@@ -23,3 +23,39 @@ capture-eco: final
 
 # The simulations and reports take a stage's name as their database.
 capture_eco: capture-eco
+
+# RESET FROM AN UNKNOWN START, ON THE ECO NETLIST
+# The cell model copies come from reset-x, which also runs the RTL.
+RESET_X_ECO_DIR = $(BUILD)/reset_x_eco
+
+.PHONY: reset-x-eco
+reset-x-eco: capture-eco reset-x
+	@mkdir -p $(RESET_X_ECO_DIR)
+	@cd $(ROOT); \
+	$(call SIM_NETLIST_RUN,reset_x_tb,tests/reset_x/files.f,$(RESET_X_DIR)/cells_L.v $(RESET_X_DIR)/cells_SL.v $(ECO_DIR)/$(DESIGN).v +layout_netlist) \
+		> $(RESET_X_ECO_DIR)/netlist.log 2>&1 || echo "RESET-X FAIL: simulator exit code $$?" >> $(RESET_X_ECO_DIR)/netlist.log; \
+	if grep -q "^RESET-X PASS" $(RESET_X_ECO_DIR)/netlist.log && ! grep -q "RESET-X FAIL" $(RESET_X_ECO_DIR)/netlist.log; then \
+		echo "reset-x ECO netlist: pass, log in $(RESET_X_ECO_DIR)/netlist.log"; \
+	else \
+		grep "RESET-X FAIL" $(RESET_X_ECO_DIR)/netlist.log | head -n 10 || true; \
+		echo "reset-x ECO netlist: FAILED, see $(RESET_X_ECO_DIR)/netlist.log"; \
+		exit 1; \
+	fi
+
+# SCAN CAPTURE SIMULATION
+# Loads the chains of a stage's netlist, gives one capture pulse and unloads them. CAPTURE_REFERENCE may
+# name the capture_state.txt of another netlist's run with the same chains, and every flop must then
+# capture the same value as there.
+CAPTURE_STAGE ?= capture_eco
+CAPTURE_CHAINS ?= $(BUILD)/place/scan_chains.json
+CAPTURE_REFERENCE ?=
+CAPTURE_SIM_DIR = $(BUILD)/capture_sim_$(CAPTURE_STAGE)
+CAPTURE_SIM_INPUTS := $(BUILD)/$(CAPTURE_STAGE)/$(DESIGN).v $(CAPTURE_CHAINS) $(CAPTURE_REFERENCE) \
+	$(ROOT)/scripts/capture_sim.py $(ROOT)/scripts/scan_shift.py $(ROOT)/tests/scan/scan_capture_tb.sv \
+	$(wildcard $(ROOT)/sim/*.sv) $(ROOT)/design.json $(FLOW_FILES) $(ROOT)/flow/eco.mk
+
+.PHONY: capture-sim
+capture-sim: $(CAPTURE_STAGE)
+	$(call stage,capture_sim_$(CAPTURE_STAGE),$(CAPTURE_SIM_INPUTS),CAPTURE_SIM='$(call SIM_NETLIST_RUN,{top},{files},)' \
+		python3 scripts/capture_sim.py --netlist $(BUILD)/$(CAPTURE_STAGE)/$(DESIGN).v --chains $(CAPTURE_CHAINS) \
+		--out $(CAPTURE_SIM_DIR) $(if $(CAPTURE_REFERENCE),--reference $(CAPTURE_REFERENCE)),$(CAPTURE_SIM_DIR)/capture_sim.rpt)

@@ -110,8 +110,12 @@ module reset_x_tb;
       link_samples++;
   end
 
+  // A layout netlist drives scan_out from the last flop of each chain, which no reset clears, so
+  // scan_out is checked only where the scan outputs are tied low.
+  bit scan_out_tied = !$test$plusargs("layout_netlist");
+
   always @(negedge clk_core) begin
-    if ($isunknown(scan_out))
+    if (scan_out_tied && $isunknown(scan_out))
       fail($sformatf("scan_out %b at %0t ps", scan_out, $time));
   end
 
