@@ -13,7 +13,7 @@ port               width  side    clock      meaning
 clk_core           1      north              1122.2 MHz, period 0.891 ns
 clk_link           1      north              561.1 MHz, phase-aligned with clk_core, period 1.782 ns
 clk_ring           1      north              50 MHz, asynchronous to both
-clk_scan           1      north              100 MHz, mode ``shift`` only
+clk_scan           1      north              100 MHz, modes ``shift`` and ``capture`` only
 rst_core_n         1      north   none       core reset, asynchronous assertion
 rst_link_n         1      north   none       link reset, asynchronous assertion
 rst_ring_n         1      north   none       ring and configuration reset, asynchronous assertion
@@ -39,6 +39,10 @@ lane_*         input 356 ps max, 25 ps min  func
 link_*         output 802 ps                func
 ring_*         input and output 10 ns       func
 scan_in/out    input and output 4 ns        shift
+lane_*         input 4 ns max, 0 ps min     capture
+link_*         output 4 ns                  capture
+ring_*         input and output 4 ns        capture
+scan_in/out    input and output 4 ns        capture
 =============  ===========================  ================
 
 Boundary conditions:
@@ -52,6 +56,14 @@ Boundary conditions:
 - ``scan_mode`` and ``scan_en`` are low in mode ``func``.
 - ``scan_mode`` changes only while all four clocks are low, since the clock
   roots are plain muxes.
+
+Mode ``capture`` is ``scan_mode`` high and ``scan_en`` low, between a load and
+an unload of the chains. Every register then runs on clk_scan and takes its
+functional input, and the reset pins, clk_core, clk_link and clk_ring have no
+effect. The chip's scan logic, not the deserializers, may drive ``lane_data``
+and ``lane_mark`` in this mode, so they may change right at the clk_scan edge
+(0 ps minimum), and the 25 ps of mode ``func`` is not assumed. ``link_data``,
+``ring_out`` and ``scan_out`` change after each clk_scan edge.
 
 Output timing. Word w of frame N is on ``link_data`` in core cycles c0 + 2w +
 14 and c0 + 2w + 15, where c0 is the cycle in which crossing N's slot 0 is on

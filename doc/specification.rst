@@ -457,8 +457,10 @@ forces every regional gate open. Eight chains run from ``scan_in[i]`` to
 with a lockup latch where a chain changes domain. In the RTL the scan outputs
 are tied low. In mode ``func`` both scan controls are low.
 
-In the RTL, which has no chains, scan mode with ``scan_en`` low is the
-functional block on one clock:
+Scan mode with ``scan_en`` low is mode ``capture``, in which a tester gives
+clk_scan pulses between loading and unloading the chains. Each flop then takes
+its functional input. In the RTL, which has no chains, this is the functional
+block on one clock:
 
 - The core, link and ring domains all run on clk_scan, and clk_core, clk_link
   and clk_ring are ignored. The ring forwards a packet two clk_scan cycles
