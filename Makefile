@@ -39,6 +39,11 @@ picture-final: final
 views views-check:
 	$(FLOW) $@
 
+# Release 1.1 views from the ECO database, with the timing models of mode shift, and their check.
+.PHONY: eco-views eco-views-check
+eco-views eco-views-check:
+	$(FLOW) $@
+
 # RESET FROM AN UNKNOWN START
 .PHONY: reset-x reset-x-eco
 reset-x reset-x-eco:
