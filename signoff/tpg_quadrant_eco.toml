@@ -135,3 +135,28 @@ min = 0
 [[goal]]
 figure = "cells_added"
 max = 63
+
+# Hand-off views of release 1.1, written by make eco-views
+[[rebuilt]]
+committed = "views/1.1/tpg_quadrant.lef"
+built = "build/flow/eco_views/tpg_quadrant.lef"
+
+[[rebuilt]]
+committed = "views/1.1/tpg_quadrant_ss.lib"
+built = "build/flow/eco_views/tpg_quadrant_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.1/tpg_quadrant_ff.lib"
+built = "build/flow/eco_views/tpg_quadrant_ff.lib"
+
+[[rebuilt]]
+committed = "views/1.1/tpg_quadrant_test_ss.lib"
+built = "build/flow/eco_views/tpg_quadrant_test_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.1/tpg_quadrant_test_ff.lib"
+built = "build/flow/eco_views/tpg_quadrant_test_ff.lib"
+
+[[rebuilt]]
+committed = "views/1.1/tpg_quadrant.pins"
+built = "build/flow/eco_views/tpg_quadrant.pins"
