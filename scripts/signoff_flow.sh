@@ -1,16 +1,15 @@
 #!/bin/bash
-# Rebuilds the design to GDS, runs the whole sign-off and the project's own checks on the final database.
+# Rebuilds release 1.0 to GDS and the capture ECO of release 1.1 on it, runs the whole sign-off of each
+# database and the project's own checks on both.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-config=${SIGNOFF_CONFIG:-signoff/tpg_quadrant.toml}
 out=${SIGNOFF_RUN_DIR:-build/signoff_run}
-signoff_out=${SIGNOFF_OUT:-build/signoff/full}
 jobs=${SIGNOFF_JOBS:-8}
 flags=${SIGNOFF_FLAGS:-}
 mkdir -p "$out"
-rm -f "$out"/*.log "$out"/summary.txt
+rm -f "$out"/*.log "$out"/*.out "$out"/summary.txt "$out"/verdict*.txt
 
 failed=()
 built=1
@@ -30,37 +29,69 @@ step() {
     result=FAIL
   fi
   [ "$result" = pass ] || failed+=("$name")
-  printf "%-14s %-8s %6d s  %s\n" "$name" "$result" $(($(date +%s) - start)) "$out/$name.log" | tee -a "$out/summary.txt"
+  printf "%-22s %-8s %6d s  %s\n" "$name" "$result" $(($(date +%s) - start)) "$out/$name.log" | tee -a "$out/summary.txt"
+}
+
+build() {
+  local stage
+  for stage in "$@"; do
+    step "$stage" make --no-print-directory "$stage"
+    [ "${failed[*]-}" = "" ] || built=0
+  done
 }
 
 # A sign-off run passes only on its verdict line, whatever its exit code.
 signoff_run() {
-  signoff run "$config" -j "$jobs" $flags --out "$signoff_out" | tee "$out/signoff.out"
-  grep -q "^SIGNOFF PASS" "$out/signoff.out"
+  local config=$1 folder=$2 name=$3
+  signoff run "$config" -j "$jobs" $flags --out "$folder" > "$out/$name.out"
+  grep -E "^(PASS|FAIL|N/A|OPEN|NOTE)|^figures:|^SIGNOFF " "$out/$name.out" > "$out/verdict_$name.txt"
+  grep -q "^SIGNOFF PASS" "$out/$name.out"
 }
 
-# BUILD
-# The views come before the sign-off run, which holds the committed ones equal to them.
-for stage in synth floorplan pdn place cts route eco final gds views; do
-  step "$stage" make --no-print-directory "$stage"
-  [ "${failed[*]-}" = "" ] || built=0
-done
+# RELEASE 1.0
+# The views come before its sign-off run, which holds the committed ones equal to them. That run goes on
+# in the background while the ECO is built and the own checks of the final database run.
+build synth floorplan pdn place cts route eco final gds views
+release_signoff=
+if [ "$built" = 1 ]; then
+  ( step signoff-1.0 signoff_run signoff/tpg_quadrant.toml build/signoff/full signoff-1.0 ) &
+  release_signoff=$!
+else
+  step signoff-1.0 true
+fi
 
-# SIGN-OFF
-step signoff signoff_run
-
-# OWN CHECKS ON THE FINAL DATABASE
 step clock-report make --no-print-directory clock-report STAGE=final
 step gating-report make --no-print-directory gating-report STAGE=final
 step cell-report make --no-print-directory cell-report STAGE=final
 step scan-sim make --no-print-directory scan-sim SCAN_STAGE=final
+step capture-sim make --no-print-directory capture-sim CAPTURE_STAGE=final
 step reset-x make --no-print-directory reset-x
 step views-check make --no-print-directory views-check
 
-echo
-if [ -s "$out/signoff.out" ]; then
-  grep -E "^(PASS|FAIL|N/A|OPEN|NOTE)|^figures:|^SIGNOFF " "$out/signoff.out" | tee "$out/verdict.txt"
+# RELEASE 1.1
+build capture-eco eco-views
+if [ -n "$release_signoff" ]; then
+  wait "$release_signoff"
+  grep -q "^signoff-1.0 *pass " "$out/summary.txt" || failed+=(signoff-1.0)
 fi
+step signoff-1.1 signoff_run signoff/tpg_quadrant_eco.toml build/signoff/eco signoff-1.1
+
+step clock-report-eco make --no-print-directory clock-report STAGE=capture_eco
+step gating-report-eco make --no-print-directory gating-report STAGE=capture_eco
+step cell-report-eco make --no-print-directory cell-report STAGE=capture_eco
+step scan-sim-eco make --no-print-directory scan-sim SCAN_STAGE=capture_eco
+step capture-sim-eco make --no-print-directory capture-sim CAPTURE_STAGE=capture_eco \
+  CAPTURE_REFERENCE="$root/build/flow/capture_sim_final/capture_state.txt"
+step reset-x-eco make --no-print-directory reset-x-eco
+step eco-views-check make --no-print-directory eco-views-check
+
+echo
+for name in signoff-1.0 signoff-1.1; do
+  if [ -s "$out/verdict_$name.txt" ]; then
+    echo "$name:"
+    cat "$out/verdict_$name.txt"
+  fi
+done
 if [ "${#failed[@]}" -gt 0 ]; then
   echo "make signoff: FAIL in ${failed[*]}"
   exit 1
