@@ -76,6 +76,12 @@ check:
 early: place
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/place/tpg_quadrant.def --out $(SIGNOFF_OUT)/early
 
+# The constraints of release 1.1, mode capture included, on the same placed design.
+ECO_CONFIG := signoff/tpg_quadrant_eco.toml
+.PHONY: early-eco
+early-eco: place
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/place/tpg_quadrant.def --out $(SIGNOFF_OUT)/early_eco
+
 layout-check: place
 	FLOW_BUILD=$(BUILD) python3 scripts/check_layout.py
 
