@@ -10,7 +10,8 @@ requirements gave findings S1 to S5.
 
 The last column names the bench run (``+test=NAME``, vectors in
 ``tests/cases/NAME``) or flow run that covers the finding. The state of each
-run is in the last section.
+run is in the last section. Release 1.1 changes no RTL and adds only delay cells to the
+layout of release 1.0, so the bench runs and mutants cover both releases.
 
 Findings
 --------
@@ -196,4 +197,8 @@ enable slack (R1)                  +170.6 ps at worst on the final database    8
                                    (r07)
 reset structure (S2)               sign-off crossings pass, reset scheme       8945483
                                    (r07)
+enable slack (R1), release 1.1     +170.6 ps at worst on the ECO database      3231a26
+                                   (r09)
+routed timing (R12), release 1.1   setup +86.1 ps at SS, hold +3.0 ps at FF    3231a26
+                                   in mode capture (sign-off slack, r09)
 =================================  ==========================================  ========

@@ -12,25 +12,36 @@ fresh clone at commit 8945483, from synthesis to GDS, and then ran the whole sig
 project's own checks on the final database, ``make views`` and ``make views-check`` included. Every
 step passed, and the sign-off verdict was SIGNOFF PASS.
 
+The chip takes release 1.1, which is the final database of release 1.0 with 63 delay cells added ahead
+of lane input registers for hold in mode capture (``make capture-eco``). Its pins, outline, clock tree
+and every other cell are those of release 1.0, so the figures of r07 hold for it unless r09 is named.
+"r09" is run r09, in which ``make signoff`` from a fresh clone at commit 3231a26 rebuilt release 1.0
+and the ECO, ran the whole sign-off of both and the own checks on both databases, ``make eco-views``
+and ``make eco-views-check`` included.
+
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database. The abstract, the two timing models and the
-pin order file are committed under ``views/``, and sign-off's rebuilt check holds them equal to a
-fresh build. The committed files are the ones that r07 built. The netlist, parasitics, layout and
-constraints are copies that the same command leaves in ``build/flow/views/``.
+``make eco-views`` writes the views of release 1.1 from the ECO database. The abstract, the four
+timing models and the pin order file are committed under ``views/1.1/``, and the rebuilt check of
+the release 1.1 configuration holds them equal to a fresh build. The netlist, parasitics, layout and
+constraints are copies that the same command leaves in ``build/flow/eco_views/``. The abstract and the
+pin order file are those of release 1.0 below their first line. ``views/`` keeps the views of release
+1.0, written by ``make views`` from its final database, with the files named below.
 
 ========================================  ============================================
 file                                      contents
 ========================================  ============================================
-``views/tpg_quadrant.lef``                abstract
-``views/tpg_quadrant_ss.lib``             timing model, SS
-``views/tpg_quadrant_ff.lib``             timing model, FF
-``views/tpg_quadrant.pins``               pin order
-``build/flow/views/tpg_quadrant.v``       final netlist
-``build/flow/views/tpg_quadrant.spef``    final parasitics, the file that sign-off times
-``build/flow/views/tpg_quadrant.gds``     merged layout
-``build/flow/views/sdc/``                 constraints, ``common.sdc``, ``func.sdc``, ``shift.sdc``
+``views/1.1/tpg_quadrant.lef``            abstract
+``views/1.1/tpg_quadrant_ss.lib``         timing model of mode func, SS
+``views/1.1/tpg_quadrant_ff.lib``         timing model of mode func, FF
+``views/1.1/tpg_quadrant_test_ss.lib``    timing model of mode shift, SS
+``views/1.1/tpg_quadrant_test_ff.lib``    timing model of mode shift, FF
+``views/1.1/tpg_quadrant.pins``           pin order
+``build/flow/eco_views/tpg_quadrant.v``   final netlist
+``build/flow/eco_views/tpg_quadrant.spef``  final parasitics, the file that sign-off times
+``build/flow/eco_views/tpg_quadrant.gds``  merged layout
+``build/flow/eco_views/sdc/``             constraints of modes func, shift and capture
 ========================================  ============================================
 
 Abstract
@@ -320,9 +331,32 @@ inverts at every stage, and the file gives the order and polarity of every flop.
 In mode shift the functional clocks are low, the resets are high and the functional inputs are
 ignored. ``link_data`` and the ring outputs toggle during a shift. The worst shift slack is +4.76 ns
 for setup at SS and +5.1 ps for hold at FF (r07), and a shift through all eight chains of the final
-netlist passes (r07, ``make scan-sim``). Capture, with ``scan_mode`` high and ``scan_en`` low, is not
-a timing mode of its own. The timing models hold mode func only, so shift at the chip level is timed
-to the budgets above.
+netlist passes (r07, ``make scan-sim``).
+
+Capture
+~~~~~~~
+
+Capture is ``scan_mode`` high and ``scan_en`` low, for the clk_scan pulses between a load and an
+unload. Every root takes clk_scan, so the core, link and ring registers run on one clock, and the
+regional gates follow their enables. The chip's scan logic may drive the lanes in capture, so the
+lane inputs get 4 ns of the 10 ns period outside the block and 0 ps of minimum delay, against the
+mean clk_scan arrival, as do the link, ring and scan ports (tpg_quadrant interface, Ports). The
+25 ps of minimum input delay that mode func takes from the deserializers is not assumed.
+
+Release 1.0 missed capture hold at 56 lane input registers at FF, by up to 19.3 ps, because those
+registers are clocked up to 38 ps after the mean arrival. Release 1.1 pads them with one delay cell
+each. Sign-off gives capture +3.0 ps of hold at FF, +10.5 ps at TT and +19.0 ps at SS, and more
+than 4.7 ns of setup (r09). A capture pulse between a load and an unload of every chain gives each
+flop its own next state in the ECO netlist, the same as in release 1.0 (r09, ``make capture-sim``).
+
+The timing models of mode shift (``tpg_quadrant_test_ss.lib`` and ``tpg_quadrant_test_ff.lib``) let
+the chip time its chains through the four copies. They carry the setup and hold of every
+``scan_in`` against clk_scan and a clk_scan to ``scan_out`` arc for every chain. The least
+clock-to-output of ``scan_out`` is 339.6 ps at SS and 204.5 ps at FF (r09). They also carry clk_scan
+arcs to ``link_data`` and the ring outputs, because the model writer leaves out the false paths of
+mode shift, so the chip must except those outputs in shift itself. ``scan_en``, ``scan_mode`` and
+the functional inputs have no arcs, since they are constant in shift. Capture has no model, and a
+chip times its capture paths to the port budgets above.
 
 Power
 -----
@@ -365,7 +399,8 @@ The models rest on the following:
 
 * The SRAMs have typical timing only, used at every corner with a derate of 10% (0.90 early, 1.10
   late). Paths through the SRAMs are estimates in both models.
-* They hold mode func only. Mode shift is not modelled.
+* ``tpg_quadrant_ss.lib`` and ``tpg_quadrant_ff.lib`` hold mode func only, and the test models mode
+  shift only. Capture is not modelled.
 * Paths inside the block, such as the crossings of clk_core and clk_link, are not in them.
 * The model writer leaves out exceptions given with ``-through`` or ``-to`` and warns that the models
   may then be tighter than the block.
@@ -412,3 +447,27 @@ scan_outputs   220.4 / 212.6    114.9 / 113.6  369.3 / 355.0    55.6 / 52.7
 The scan inputs have no arc in either view. The largest difference is 16.2 ps, lane input setup at
 FF. Lane input hold at FF reads +3.3 ps in the model against +7.8 ps flat, so a top timed with the FF
 model sees 4.5 ps less hold at the lane inputs than the block has.
+
+``make eco-views-check`` does the same for the views of release 1.1, with the test models timed
+against the flat ECO database under mode shift. It reads the parasitics before the constraints, as
+sign-off does, so that the mean clock arrival of the port budgets is taken from extracted clock
+wires. It also times from copies of the kit's sequential libraries without the condition on the
+clock gates' first arc, because with ``scan_en`` high the timer otherwise passes no rising edge
+through the gates, and only the two chains that start outside them are timed. The figures of r09, in
+ps, model / flat:
+
+=====================  ===============  =============  ===============  =============
+port group             setup at SS      hold at SS     setup at FF      hold at FF
+=====================  ===============  =============  ===============  =============
+lane_inputs            133.4 / 150.1    45.1 / 46.3    286.9 / 304.0    25.6 / 29.4
+ring_inputs            9022.8 / 9019.9  50.5 / 47.1    9465.8 / 9464.0  19.1 / 16.9
+resets                 850.0 / 860.1    none           869.5 / 874.7    none
+link_outputs           775.1 / 787.8    96.8 / 83.6    862.8 / 869.9    51.9 / 39.6
+ring_outputs           9690.1 / 9700.4  148.7 / 153.1  9831.1 / 9837.8  71.4 / 74.8
+scan_outputs           220.4 / 206.1    114.9 / 115.6  369.3 / 354.1    55.6 / 53.4
+scan_inputs (shift)    5730.4 / 5744.9  37.9 / 39.8    5834.7 / 5851.9  10.8 / 14.9
+scan_outputs (shift)   5685.3 / 5673.5  117.5 / 117.9  5834.3 / 5818.9  55.6 / 53.2
+=====================  ===============  =============  ===============  =============
+
+The largest difference is 17.2 ps, ``scan_in`` setup at FF in mode shift. With the delay cells,
+lane input hold at FF reads +25.6 ps in the model against +29.4 ps flat.

@@ -108,3 +108,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 6,941
      - ``r08_release.rst``
+   * - r09
+     - 3231a26
+     - release 1.0 and the capture ECO, ``make signoff``, fresh clone
+     - 46,660
+     - +86.1
+     - 0
+     - +3.0 (FF, capture)
+     - 0
+     - 0
+     - 6,945
+     - ``r09_capture_eco.rst``

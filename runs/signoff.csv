@@ -14,3 +14,18 @@ tpg_quadrant,setup_slack_ns,0.086126
 tpg_quadrant,synth_cells,38296
 tpg_quadrant,timed_endpoints,33044
 tpg_quadrant,wire_length_um,446203
+tpg_quadrant_eco,bench_latency_cycles,15
+tpg_quadrant_eco,bench_towers_per_crossing,84
+tpg_quadrant_eco,cell_area_um2,6945.33
+tpg_quadrant_eco,core_area_um2,30423.4
+tpg_quadrant_eco,die_area_um2,32041.5
+tpg_quadrant_eco,excepted_endpoints,1639
+tpg_quadrant_eco,exceptions,17
+tpg_quadrant_eco,hold_slack_ns,0.003014
+tpg_quadrant_eco,max_delays_ns,0.891
+tpg_quadrant_eco,period_ns,0.891
+tpg_quadrant_eco,power_mw,39.481
+tpg_quadrant_eco,setup_slack_ns,0.086126
+tpg_quadrant_eco,synth_cells,38296
+tpg_quadrant_eco,timed_endpoints,49746
+tpg_quadrant_eco,wire_length_um,446533
