@@ -119,3 +119,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 6,945
      - ``r09_capture_eco.rst``
+   * - r10
+     - 013a737
+     - release 1.1, ``make signoff`` with the release bars, fresh clone
+     - 46,660
+     - +86.1
+     - 0
+     - +3.0 (FF, capture)
+     - 0
+     - 0
+     - 6,945
+     - ``r10_release.rst``
