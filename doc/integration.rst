@@ -29,20 +29,20 @@ constraints are copies that the same command leaves in ``build/flow/eco_views/``
 pin order file are those of release 1.0 below their first line. ``views/`` keeps the views of release
 1.0, written by ``make views`` from its final database, with the files named below.
 
-========================================  ============================================
-file                                      contents
-========================================  ============================================
-``views/1.1/tpg_quadrant.lef``            abstract
-``views/1.1/tpg_quadrant_ss.lib``         timing model of mode func, SS
-``views/1.1/tpg_quadrant_ff.lib``         timing model of mode func, FF
-``views/1.1/tpg_quadrant_test_ss.lib``    timing model of mode shift, SS
-``views/1.1/tpg_quadrant_test_ff.lib``    timing model of mode shift, FF
-``views/1.1/tpg_quadrant.pins``           pin order
-``build/flow/eco_views/tpg_quadrant.v``   final netlist
+==========================================  ==============================================
+file                                        contents
+==========================================  ==============================================
+``views/1.1/tpg_quadrant.lef``              abstract
+``views/1.1/tpg_quadrant_ss.lib``           timing model of mode func, SS
+``views/1.1/tpg_quadrant_ff.lib``           timing model of mode func, FF
+``views/1.1/tpg_quadrant_test_ss.lib``      timing model of mode shift, SS
+``views/1.1/tpg_quadrant_test_ff.lib``      timing model of mode shift, FF
+``views/1.1/tpg_quadrant.pins``             pin order
+``build/flow/eco_views/tpg_quadrant.v``     final netlist
 ``build/flow/eco_views/tpg_quadrant.spef``  final parasitics, the file that sign-off times
-``build/flow/eco_views/tpg_quadrant.gds``  merged layout
-``build/flow/eco_views/sdc/``             constraints of modes func, shift and capture
-========================================  ============================================
+``build/flow/eco_views/tpg_quadrant.gds``   merged layout
+``build/flow/eco_views/sdc/``               constraints of modes func, shift and capture
+==========================================  ==============================================
 
 Abstract
 --------

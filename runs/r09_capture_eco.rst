@@ -121,28 +121,27 @@ Result
 Sign-off figures, in ps. The start is the release 1.0 final database under
 the new configuration, as above. The ECO figures are from run r09.
 
-=======================  ===========  ===========  ==========
-figure                   start        ECO          change
-=======================  ===========  ===========  ==========
-capture hold, SS         -12.4 (20)   +19.0 (0)    +31.4
-capture hold, TT         -16.9 (35)   +10.5 (0)    +27.3
-capture hold, FF         -19.3 (56)   +3.0 (0)     +22.4
-capture setup, SS        +4,760.4     +4,760.4     0.0
-func setup, SS           +86.1        +86.1        0.0
-func setup, TT           +251.7       +250.7       -1.0
-func setup, FF           +304.1       +303.7       -0.3
-func hold, SS            +13.4        +20.5        +7.1
-func hold, TT            +9.4         +10.8        +1.4
-func hold, FF            +5.1         +5.1         0.0
-shift setup, SS          +4,760.4     +4,760.4     0.0
-shift hold, SS / TT /FF  +20.5 / +10.8 / +5.1  the same  0.0
-cells added                           63
-cells resized, removed,               0
-moved
-nets rerouted                         158
-placed cells             46,597       46,660       +63
-cell area                6,941.3      6,945.3      +4.0 um2
-=======================  ===========  ===========  ==========
+=============================  ====================  ====================  ======
+figure                         start                 ECO                   change
+=============================  ====================  ====================  ======
+capture hold, SS               -12.4 (20)            +19.0 (0)             +31.4
+capture hold, TT               -16.9 (35)            +10.5 (0)             +27.3
+capture hold, FF               -19.3 (56)            +3.0 (0)              +22.4
+capture setup, SS              +4,760.4              +4,760.4              0.0
+func setup, SS                 +86.1                 +86.1                 0.0
+func setup, TT                 +251.7                +250.7                -1.0
+func setup, FF                 +304.1                +303.7                -0.3
+func hold, SS                  +13.4                 +20.5                 +7.1
+func hold, TT                  +9.4                  +10.8                 +1.4
+func hold, FF                  +5.1                  +5.1                  0.0
+shift setup, SS                +4,760.4              +4,760.4              0.0
+shift hold, SS / TT / FF       +20.5 / +10.8 / +5.1  +20.5 / +10.8 / +5.1  0.0
+cells added                                          63
+cells resized, removed, moved                        0
+nets rerouted                                        158
+placed cells                   46,597                46,660                +63
+cell area, um2                 6,941.3               6,945.3               +4.0
+=============================  ====================  ====================  ======
 
 Missing endpoints in parentheses. Every item of ``[frozen]`` passed: pins,
 pin order, outline, clock tree, placement of the start cells, and logic
