@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/tpg_quadrant.toml
 BUILD ?= $(CURDIR)/build/flow
-FLOW = $(MAKE) -C flow -f eco.mk BUILD=$(BUILD)
+FLOW = $(MAKE) -C flow -f release_1_2.mk BUILD=$(BUILD)
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
@@ -24,6 +24,13 @@ cts route eco final gds:
 # Release 1.1: delay cells ahead of the lane input registers of the final database, for hold in capture.
 .PHONY: capture-eco
 capture-eco:
+	$(FLOW) $@
+
+# RELEASE 1.2
+# The patch in eco/ on a copy of the sources, its synthesis, the patch of the layout and the functional
+# ECO on the release 1.1 database.
+.PHONY: source-1.2 synth-1.2 function-patch function-eco
+source-1.2 synth-1.2 function-patch function-eco:
 	$(FLOW) $@
 
 # Layout picture of the routed and filled design.

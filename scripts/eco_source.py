@@ -1,0 +1,56 @@
+"""Copies release sources into a folder, applies a patch to the copy and points its design.json at it."""
+
+import argparse
+import json
+import os
+import shutil
+import subprocess
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--prefix", required=True, help="path of the copy from the project's root")
+    parser.add_argument("sources", nargs="+")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    for source in args.sources:
+        target = os.path.join(args.out, source)
+        if os.path.isdir(target):
+            shutil.rmtree(target)
+        elif os.path.exists(target):
+            os.remove(target)
+        if os.path.isdir(source):
+            shutil.copytree(source, target)
+        else:
+            os.makedirs(os.path.dirname(target) or args.out, exist_ok=True)
+            shutil.copy(source, target)
+
+    result = subprocess.run(["patch", "-p0", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
+                             "-i", os.path.abspath(args.patch)], cwd=args.out, capture_output=True, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0 or "FAILED" in result.stdout or result.stderr.strip():
+        raise SystemExit("eco source: the patch does not apply cleanly: %s" % result.stderr.strip())
+
+    path = os.path.join(args.out, "design.json")
+    design = json.load(open(path))
+
+    def moved(name):
+        return os.path.join(args.prefix, name)
+
+    design["files"] = [moved(name) for name in design["files"]]
+    design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
+    design["bench"]["data"] = [moved(name) for name in design["bench"]["data"]]
+    design["model"] = moved(design["model"])
+    cases = moved("tests/cases")
+    design["bench"]["plusargs"] = ["%s +cases=%s" % (entry, cases) for entry in design["bench"]["plusargs"]]
+    with open(path, "w") as file:
+        json.dump(design, file, indent=2)
+        file.write("\n")
+    print("eco source: %d files patched into %s" % (result.stdout.count("patching file"), args.out))
+
+
+if __name__ == "__main__":
+    main()
