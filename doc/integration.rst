@@ -224,14 +224,17 @@ rst_core_n  ``u_reset_core`` (clk_core)             clears the datapath, slot co
                                                     configuration and the SRAMs, and sets
                                                     ``link_data`` to zero. Ring accesses to the core
                                                     answer with the error status. The counter aligns
-                                                    again after the release.
+                                                    again after the release and the crossing count
+                                                    restarts from 0. The crossing offset is kept.
 rst_link_n  ``u_reset_link`` (clk_link)             sets ``link_data`` to zero while the core runs
                                                     on. Frames restart whole at the first word 0 after
                                                     the link domain works.
 rst_ring_n  ``u_reset_ring`` (clk_ring) and         clears the ring node and, through the second
             ``u_reset_ring_core`` (clk_core)        synchronizer, every configuration register and a
-                                                    pending SRAM access. Frames go on with the cleared
-                                                    settings. A packet cut by the reset is dropped.
+                                                    pending SRAM access, the crossing offset included.
+                                                    Frames go on with the cleared settings, and the
+                                                    crossing count runs on without a new alignment. A
+                                                    packet cut by the reset is dropped.
 ==========  ======================================  ==================================================
 
 The reset pins reach only the clear pins of the synchronizers, within 891 ps inside the block, and
@@ -284,15 +287,26 @@ crossing, so we mask the lanes before loading and unmask them last:
    and the page in ``CONTROL[0]``.
 #. Read back what is needed through ``READBACK``.
 #. Write ``LANE_MASK`` with the lanes that carry data. The counter aligns on their markers, and the
-   first frame sent has crossing number 0.
+   crossing count starts from 0 at the first crossing framed after alignment.
 #. Read ``STATUS``. Bit 0 must be 1 and bit 2 must be 0.
+#. Read ``CROSSING_OFFSET`` (0x09) as the old offset, and the crossing number K of a frame whose
+   orbit position B the chip knows.
+#. Write ``CROSSING_OFFSET`` = (B - K + old offset) mod 3564. From the first frame whose slot 0
+   enters TWR after the write completes, the crossing number is the orbit position. The count runs
+   on, and no realign is needed.
+
+The crossing count restarts at every alignment, so steps 8 and 9 are repeated after a core reset, a
+write of ``CONTROL[1]``, or whenever ``STATUS[0]`` has been seen low. Copies of earlier releases have
+no offset ("tpg_quadrant specification", section Earlier releases).
 
 The copies are loaded one after the other. In running operation a new map goes into the page not in
 use and takes effect with a write of ``CONTROL[0]``, taken with the marker that opens a crossing. Map
 and LUT writes still wait for crossings without data on their SRAM, or a LUT can be rewritten after
-its lane is masked. Thresholds, fractions and windows can be written at any time and apply to whole
-crossings in each stage. rst_core_n keeps the registers and the SRAM contents. rst_ring_n clears the
-registers but leaves the SRAM contents, so after a ring reset only steps 4, 6 and 7 are repeated.
+its lane is masked. Thresholds, fractions, windows and the crossing offset can be written at any
+time and apply to whole crossings in each stage. rst_core_n keeps the registers and the SRAM
+contents, so only steps 7 to 9 are repeated after it. rst_ring_n clears the registers, the crossing
+offset included, but leaves the SRAM contents and the alignment, so after a ring reset steps 4 and 6
+to 9 are repeated.
 
 Scan
 ----

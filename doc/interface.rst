@@ -1,8 +1,8 @@
 tpg_quadrant interface
 ======================
 
-This is what is seen at the ports and through the configuration ring. The
-function behind it is in ``specification.rst``.
+This is what is seen at the ports and through the configuration ring of
+release 1.2. The function behind it is in "tpg_quadrant specification".
 
 Ports
 -----
@@ -69,43 +69,50 @@ Output timing. Word w of frame N is on ``link_data`` in core cycles c0 + 2w +
 14 and c0 + 2w + 15, where c0 is the cycle in which crossing N's slot 0 is on
 ``lane_data``. ``ring_out`` repeats a forwarded byte exactly two ring cycles
 after it is on ``ring_in``. How soon a response follows its request is given
-under Configuration ring in ``specification.rst``.
+in "tpg_quadrant specification", section Configuration ring.
 
 Registers
 ---------
 
 32-bit registers, reached by register write and read packets. Unused bits read
 0 and ignore writes. After ``rst_ring_n`` every register is 0. An address not
-in this table gives the error status.
+in this table gives the error status, and so does a write of
+``CROSSING_OFFSET`` whose data bits [11:0] are over 3563. Such a write leaves
+the register unchanged, and bits [31:12] play no part in the check (a write of
+0x00001005 writes 5).
 
-=======  ============  ======  ============================================================
-address  name          access  fields
-=======  ============  ======  ============================================================
-0x00     ID            RO      0x54504751
-0x01     CONTROL       RW      [0] map page; [1] realign (write 1, reads 0); [2] clear
-                               errors (write 1, reads 0)
-0x02     LANE_MASK     RW      [11:0] lane l masked when bit l is 1
-0x03     STATUS        RO      [0] aligned; [1] SRAM access pending; [2] link phase error
-                               (sticky); [3] link domain in reset; [27:16] lane l
-                               alignment error (sticky)
-0x04     ET_SHIFT      RW      [2:0] right shift of the total before saturation to 1023
-0x05     THR_MIN       RW      [18:0] total threshold of fg[0]
-0x06     THR_PROMPT    RW      [18:0] prompt energy threshold of fg[3]
-0x07     THR_DELAYED   RW      [18:0] delayed energy threshold of fg[4]
-0x08     FRACTIONS     RW      [7:0] F_DEEP; [15:8] F_LOW; [23:16] F_DELAYED (units of 1/256)
-0x10+l   WINDOW_l      RW      [5:0] prompt_lo; [13:8] prompt_hi; [21:16] delayed_lo;
-                               [29:24] delayed_hi (lane l = 0 to 11)
-0x20+k   READBACK_k    RO      data of the last SRAM read, bits [32k+31:32k] (k = 0 to 7);
-                               a LUT read fills k = 0 and 1
-=======  ============  ======  ============================================================
+=======  ===============  ======  ============================================================
+address  name             access  fields
+=======  ===============  ======  ============================================================
+0x00     ID               RO      0x54504751
+0x01     CONTROL          RW      [0] map page; [1] realign (write 1, reads 0); [2] clear
+                                  errors (write 1, reads 0)
+0x02     LANE_MASK        RW      [11:0] lane l masked when bit l is 1
+0x03     STATUS           RO      [0] aligned; [1] SRAM access pending; [2] link phase error
+                                  (sticky); [3] link domain in reset; [27:16] lane l
+                                  alignment error (sticky)
+0x04     ET_SHIFT         RW      [2:0] right shift of the total before saturation to 1023
+0x05     THR_MIN          RW      [18:0] total threshold of fg[0]
+0x06     THR_PROMPT       RW      [18:0] prompt energy threshold of fg[3]
+0x07     THR_DELAYED      RW      [18:0] delayed energy threshold of fg[4]
+0x08     FRACTIONS        RW      [7:0] F_DEEP; [15:8] F_LOW; [23:16] F_DELAYED (units of 1/256)
+0x09     CROSSING_OFFSET  RW      [11:0] added to the crossing count, modulo 3564, to form the
+                                  crossing number (0 to 3563)
+0x10+l   WINDOW_l         RW      [5:0] prompt_lo; [13:8] prompt_hi; [21:16] delayed_lo;
+                                  [29:24] delayed_hi (lane l = 0 to 11)
+0x20+k   READBACK_k       RO      data of the last SRAM read, bits [32k+31:32k] (k = 0 to 7);
+                                  a LUT read fills k = 0 and 1
+=======  ===============  ======  ============================================================
 
 ``CONTROL[0]`` and every register from 0x02 and 0x04 to 0x1B take effect in
 each stage when slot 0 of a crossing reaches the stage that reads them, at the
-edges given under Configuration changes in ``specification.rst``. The windows
-are held in the lanes and the thresholds, fractions and ET shift in the tower
-builder, and a write to one of them completes one core edge later than a write
-to ``CONTROL`` or ``LANE_MASK``. The sticky bits of ``STATUS``
-and ``READBACK`` are cleared by a core reset, a ring reset or a write of
+edges given in "tpg_quadrant specification", section Configuration changes. A
+write that completes at that edge or later applies from the next crossing.
+``CROSSING_OFFSET`` is read by the TWR stage, which forms the crossing number.
+The windows are held in the lanes and the thresholds, fractions and ET shift
+in the tower builder, and a write to one of them completes one core edge later
+than a write to ``CONTROL``, ``LANE_MASK`` or ``CROSSING_OFFSET``. The sticky
+bits of ``STATUS`` and ``READBACK`` are cleared by a core reset, a ring reset or a write of
 ``CONTROL[2]``, and a write of ``CONTROL[2]`` in the same crossing as a new
 error leaves that error set. The ring reset reaches the core registers
 through a synchronizer, so they read 0 from the fifth core edge after
@@ -120,40 +127,62 @@ Collisions
 
 Where two requests meet on one address or resource, the outcome is:
 
-===============================================  =============================================================
-case                                             outcome
-===============================================  =============================================================
-ring access to LUT l while lane l has data       waits; performed at the first edge that reads no slot of a
-                                                 data crossing on lane l; the datapath reads are unchanged;
-                                                 ``STATUS[1]`` is 1 until it is done
-ring access to the map during a data crossing    the same, at the first edge with no map read of a data crossing
-second SRAM access while one is pending          refused with status busy; nothing is written
-register access while an SRAM access is pending  performed at once (a mask write that frees the SRAM included)
-mask, window, threshold or page write            applies in each stage to the first crossing whose slot 0
-during a crossing                                reaches that stage after the write completes; no crossing
-                                                 sees two values of one setting
-write of ``CONTROL[2]`` with a new error         the new error stays set
-marker of an unmasked lane on a slot other       sticky error bit of the lane, and nothing else; a lane with no
-than 27, after alignment                         marker at slot 27 is empty in the next crossing
-marker of a masked lane                          ignored
-ring write to a register the core is reading     the core uses the old value until slot 0 of the next crossing
-                                                 reaches the stage that reads it
-rst_core_n alone in mid-traffic                  frames stop (``link_data`` zero from the next link edge after
-                                                 the core is cleared); configuration and SRAMs kept; ring
-                                                 accesses to the core answer error; after release the counter
-                                                 aligns again
-lane input in the first cycle after rst_core_n   ignored until the fifth core edge after the rise, then taken
-rises                                            as the first cycle of the alignment search
-rst_link_n alone in mid-traffic                  ``link_data`` zero; the core runs on; frames restart whole at
-                                                 the first word 0 after the link domain works
-rst_ring_n alone in mid-traffic                  packet in flight discarded; configuration cleared, which takes
-                                                 effect like a write of 0 to every register; a pending SRAM
-                                                 access dropped with nothing written; frames continue
-ring packet starting in the first cycle after    discarded whole, since no low cycle came after the release;
-rst_ring_n rises                                 the next packet after a low cycle is taken
-ring packet cut by the upstream node's reset     discarded by every node with no access and no response
-ring packet arriving while the node answers      discarded
-===============================================  =============================================================
++--------------------------------------------------+----------------------------------------------------------------+
+| case                                             | outcome                                                        |
++==================================================+================================================================+
+| ring access to LUT l while lane l has data       | waits; performed at the first edge that reads no slot of a     |
+|                                                  | data crossing on lane l; the datapath reads are unchanged;     |
+|                                                  | ``STATUS[1]`` is 1 until it is done                            |
++--------------------------------------------------+----------------------------------------------------------------+
+| ring access to the map during a data crossing    | the same, at the first edge with no map read of a data         |
+|                                                  | crossing                                                       |
++--------------------------------------------------+----------------------------------------------------------------+
+| second SRAM access while one is pending          | refused with status busy; nothing is written                   |
++--------------------------------------------------+----------------------------------------------------------------+
+| register access while an SRAM access is pending  | performed at once (a mask write that frees the SRAM included)  |
++--------------------------------------------------+----------------------------------------------------------------+
+| mask, page, window, threshold, fraction, ET      | applies in each stage to the first crossing whose slot 0       |
+| shift or offset write during a crossing          | reaches that stage after the write completes; no crossing sees |
+|                                                  | two values of one setting                                      |
++--------------------------------------------------+----------------------------------------------------------------+
+| offset write completing at the edge that brings  | frame N carries the old offset, which TWR takes at that edge;  |
+| slot 0 of crossing N into TWR (start of c0 + 11) | the new offset applies from frame N+1                          |
++--------------------------------------------------+----------------------------------------------------------------+
+| offset write with data bits [11:0] over 3563     | refused with status error; the register is unchanged           |
++--------------------------------------------------+----------------------------------------------------------------+
+| write of ``CONTROL[2]`` with a new error         | the new error stays set                                        |
++--------------------------------------------------+----------------------------------------------------------------+
+| marker of an unmasked lane on a slot other than  | sticky error bit of the lane, and nothing else; a lane with no |
+| 27, after alignment                              | marker at slot 27 is empty in the next crossing                |
++--------------------------------------------------+----------------------------------------------------------------+
+| marker of a masked lane                          | ignored                                                        |
++--------------------------------------------------+----------------------------------------------------------------+
+| ring write to a register the core is reading     | the core uses the old value until slot 0 of the next crossing  |
+|                                                  | reaches the stage that reads it                                |
++--------------------------------------------------+----------------------------------------------------------------+
+| rst_core_n alone in mid-traffic                  | frames stop (``link_data`` zero from the next link edge after  |
+|                                                  | the core is cleared); configuration and SRAMs kept; ring       |
+|                                                  | accesses to the core answer error; after release the counter   |
+|                                                  | aligns again and the crossing count restarts from 0            |
++--------------------------------------------------+----------------------------------------------------------------+
+| lane input in the first cycle after rst_core_n   | ignored until the fifth core edge after the rise, then taken   |
+| rises                                            | as the first cycle of the alignment search                     |
++--------------------------------------------------+----------------------------------------------------------------+
+| rst_link_n alone in mid-traffic                  | ``link_data`` zero; the core runs on; frames restart whole at  |
+|                                                  | the first word 0 after the link domain works                   |
++--------------------------------------------------+----------------------------------------------------------------+
+| rst_ring_n alone in mid-traffic                  | packet in flight discarded; configuration cleared, which takes |
+|                                                  | effect like a write of 0 to every register; a pending SRAM     |
+|                                                  | access dropped with nothing written; frames continue, and the  |
+|                                                  | crossing count runs on with the offset at 0                    |
++--------------------------------------------------+----------------------------------------------------------------+
+| ring packet starting in the first cycle after    | discarded whole, since no low cycle came after the release;    |
+| rst_ring_n rises                                 | the next packet after a low cycle is taken                     |
++--------------------------------------------------+----------------------------------------------------------------+
+| ring packet cut by the upstream node's reset     | discarded by every node with no access and no response         |
++--------------------------------------------------+----------------------------------------------------------------+
+| ring packet arriving while the node answers      | discarded                                                      |
++--------------------------------------------------+----------------------------------------------------------------+
 
 Order between two ring packets is free only in the sense that one request is
 outstanding at a time: each completes before the next is sent.

@@ -14,8 +14,8 @@ ATLAS Level-1 Calorimeter Trigger" (section 4, the PreProcessor). The
 programmable timing windows per channel follow "The DIALOG Chip in the
 Front-End Electronics of the LHCb Muon Detector" (sections II and III).
 
-Ports, registers and the outcome of every collision are in
-``interface.rst``. The floorplan and clocking are in ``floorplan.rst``.
+Ports, registers and the outcome of every collision are in "tpg_quadrant
+interface". The floorplan and clocking are in "Floorplan and clocking".
 
 Crossings and slots
 -------------------
@@ -117,8 +117,9 @@ delayed flag) and first deep depth f::
     prompt  = sum of E(d) with P(d) set
     delayed = sum of E(d) with D(d) set
 
-The fine-grain bits use the thresholds and fractions of ``interface.rst``
-(all compares unsigned, fractions in units of 1/256)::
+The fine-grain bits use the thresholds and fractions of "tpg_quadrant
+interface", section Registers (all compares unsigned, fractions in units of
+1/256)::
 
     fg[0] = total > THR_MIN
     fg[1] = fg[0] and 256 * deep    >= F_DEEP    * total
@@ -167,7 +168,7 @@ Header fields:
 bits       field
 =========  ============================================================
 [7:0]      sync pattern 0xBC
-[19:8]     crossing number
+[19:8]     crossing number, the bunch-crossing ID (0 to 3563)
 [20]       crossing N carries data
 [21]       list valid (crossing N-1 carried data)
 [22]       map page used by crossing N
@@ -176,8 +177,16 @@ bits       field
 [31:25]    zero
 =========  ============================================================
 
-The crossing number is 0 for the first frame after alignment and counts every
-crossing after it, modulo 4096.
+The crossing number counts the 3,564 crossings of the LHC orbit. The crossing
+count is 0 at the first crossing framed after alignment, whether or not the
+link sends that frame (for example while ``rst_link_n`` holds the link domain
+in reset). It goes up by one every crossing and runs from 3563 back to 0. The
+crossing number of frame N is::
+
+    number(N) = (count(N) + CROSSING_OFFSET) mod 3564
+
+``CROSSING_OFFSET`` is read when slot 0 of crossing N enters TWR (see
+Configuration changes). With the offset at 0 the number is the count itself.
 
 The CRC-32 uses the polynomial 0x04C11DB7, starts each frame at 0xFFFFFFFF,
 and takes words 0 to 12 whole and then bits [95:0] of word 13, each from its
@@ -291,7 +300,8 @@ counter considers the cycle t0 = t - 14::
 When it aligns, cycle t0 is slot 27, so cycles t0 + 1 + 28j are slot 0 of
 later crossings. The crossing that starts at t0 + 1 is taken as empty, and the
 first crossing whose data is taken starts at t0 + 29. Its frame is the first
-sent, with crossing number 0.
+sent, with a crossing count of 0, so its crossing number is the value of
+``CROSSING_OFFSET``.
 
 The rule needs at least one marker, so a block with every lane masked never
 aligns, and it counts only lanes that sent a marker near the candidate, so
@@ -305,7 +315,8 @@ taken as empty in the crossing that follows. The
 counter aligns again only after a core reset or a write of ``CONTROL[1]``.
 That write drops alignment at once: no data crossing starts after it, frames
 already started are completed, and the search above starts again from the
-next cycle.
+next cycle. Every new alignment restarts the crossing count from 0 at its
+first framed crossing and keeps ``CROSSING_OFFSET``.
 
 Crossing flags. Crossing N carries data on lane l when lane l is unmasked and
 its marker is at slot 27 of crossing N-1. Crossing N carries data when any
@@ -317,9 +328,11 @@ Configuration changes
 Each setting is held in one register, and every stage that reads it keeps its
 own copy, which switches at the edge at which that stage takes slot 0 of a
 crossing. A write that has completed in the core before that edge of crossing
-N applies to all of crossing N in that stage, and a later one to crossing N+1.
-The end of crossing N-1 in later stages still uses N-1's settings, and the
-list of crossing N-1, sent in frame N, is the one built with N-1's settings.
+N applies to all of crossing N in that stage. A write that completes at that
+edge or later applies from crossing N+1, because the stage takes the old
+value at that edge. The end of crossing N-1 in later stages still uses N-1's
+settings, and the list of crossing N-1, sent in frame N, is the one built with
+N-1's settings.
 
 The copies of crossing N switch at these edges:
 
@@ -332,12 +345,22 @@ FRACTIONS                                   c0 + 8   brings slot 0 into TS2, fro
                                                      are formed
 THR_MIN, THR_PROMPT, THR_DELAYED, ET_SHIFT  c0 + 9   brings slot 0 into TS3, from which TQ compares and
                                                      compresses
+CROSSING_OFFSET                             c0 + 11  brings slot 0 into TWR, which forms the crossing number
+                                                     of frame N
 ==========================================  =======  =========================================================
 
 A write that completes between c0 and c0 + 9 can therefore apply to crossing N
-in the tower builder and only from crossing N+1 at the input. A ring reset acts
-as a write of 0 to every register, completed at the third core edge after
-``rst_ring_n`` falls.
+in the tower builder and only from crossing N+1 at the input.
+
+A write of ``CROSSING_OFFSET`` is loaded at the edge at which the core
+acknowledges it. It applies to frame N when that edge comes before the edge
+that starts c0 + 11. A write that completes at that same edge collides with
+it: the TWR stage takes the old offset, so frame N carries the old number and
+the new offset applies from frame N+1. No realign is needed after an offset
+write, and the count runs on.
+
+A ring reset acts as a write of 0 to every register, completed at the third
+core edge after ``rst_ring_n`` falls.
 
 SRAM access
 -----------
@@ -366,18 +389,21 @@ ports.
 reset       effect
 ==========  ==================================================================
 rst_core_n  Clears the datapath, the slot counter, the framer, the status bits
-            and a pending SRAM access. Configuration registers and SRAM
-            contents are kept. Lane inputs are ignored, ``link_data`` becomes
-            zero, and the ring node answers accesses to the core with the
-            error status. After release the counter aligns again.
+            and a pending SRAM access. Configuration registers
+            (``CROSSING_OFFSET`` included) and SRAM contents are kept. Lane
+            inputs are ignored, ``link_data`` becomes zero, and the ring node
+            answers accesses to the core with the error status. After release
+            the counter aligns again and the crossing count restarts from 0.
 rst_link_n  Clears the link output register, so ``link_data`` is zero. The
             core keeps running, and the framer starts again with the first
             frame whose word 0 reaches the pins after the link domain works.
 rst_ring_n  Clears the ring node, and through a second synchronizer in
-            clk_core the configuration registers and a pending SRAM access.
-            A packet cut by the reset is never decoded. After release the node
-            takes a header only after a cycle with ``ring_in_valid`` low, and
-            holds ``ring_out_valid`` low until then.
+            clk_core the configuration registers (``CROSSING_OFFSET``
+            included) and a pending SRAM access. The counter stays aligned
+            and the crossing count runs on. A packet cut by the reset is
+            never decoded. After release the node takes a header only after
+            a cycle with ``ring_in_valid`` low, and holds ``ring_out_valid``
+            low until then.
 ==========  ==================================================================
 
 Every handshake between clk_ring and clk_core returns to idle on either
@@ -434,7 +460,8 @@ status  name      meaning
 1       pending   SRAM access taken, performed when the SRAM is idle
 2       busy      SRAM access refused, since another is pending
 3       error     core in reset, reserved opcode, lane over 11, map address
-                  over 63 or register address not assigned
+                  over 63, register address not assigned, or a write of
+                  ``CROSSING_OFFSET`` with data bits [11:0] over 3563
 ======  ========  ============================================================
 
 The controller keeps one request outstanding on the ring. A response waits
@@ -470,3 +497,18 @@ block on one clock:
 - No reset pin has any effect. A reset that is still on its way through a
   synchronizer when ``scan_mode`` rises is dropped at once, so the
   configuration is kept even if ``rst_ring_n`` is low across the switch.
+
+Earlier releases
+----------------
+
+This specification describes release 1.2. Releases 1.0 and 1.1 work as
+described here except for the crossing number:
+
+- The crossing number is 0 for the first frame after alignment and counts
+  every crossing after it, modulo 4096. There is no crossing offset.
+- Register 0x09 is not assigned, and every access to it is answered with the
+  error status. Software tells the releases apart by a read of 0x09.
+
+With ``CROSSING_OFFSET`` at 0, release 1.2 sends the same frames as release
+1.1 until the 3,564th crossing after alignment, which 1.1 numbers 3564 and 1.2
+numbers 0.
