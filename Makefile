@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/tpg_quadrant.toml
 BUILD ?= $(CURDIR)/build/flow
-FLOW = $(MAKE) -C flow -f release_1_2.mk BUILD=$(BUILD)
+FLOW = $(MAKE) -C flow -f release_1_2.mk -f views_1_2.mk -f sims_1_2.mk BUILD=$(BUILD)
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
@@ -12,7 +12,20 @@ SIGNOFF_FLAGS ?=
 all: place
 
 # FLOW
-synth floorplan pdn place ir equiv:
+synth floorplan pdn place ir:
+	$(FLOW) $@
+
+# EQUIVALENCE
+# The synthesized netlist against the RTL, and the release 1.2 ECO netlist against the patched RTL in
+# mode func. equiv-synth runs the first alone.
+.PHONY: equiv-synth equiv-1.2
+equiv:
+	$(FLOW) equiv equiv-1.2
+
+equiv-synth:
+	$(FLOW) equiv
+
+equiv-1.2:
 	$(FLOW) $@
 
 # CLOCK TREE, ROUTING AND GDS
@@ -33,6 +46,11 @@ capture-eco:
 source-1.2 synth-1.2 function-patch function-eco:
 	$(FLOW) $@
 
+# The floorplan, pin, macro, scan and layer items on the release 1.2 ECO database.
+.PHONY: layout-check-1.2
+layout-check-1.2: function-eco
+	FLOW_BUILD=$(BUILD) python3 scripts/check_layout.py --def $(BUILD)/function_eco/tpg_quadrant.def
+
 # Layout picture of the routed and filled design.
 FINAL_PICTURE ?= runs/layout_final.png
 picture-final: final
@@ -51,6 +69,11 @@ views views-check:
 eco-views eco-views-check:
 	$(FLOW) $@
 
+# Release 1.2 views, whose test models carry no arcs that mode shift excepts, and their check.
+.PHONY: views-1.2 views-1.2-check
+views-1.2 views-1.2-check:
+	$(FLOW) $@
+
 # RESET FROM AN UNKNOWN START
 .PHONY: reset-x reset-x-eco
 reset-x reset-x-eco:
@@ -67,6 +90,13 @@ scan-sim:
 capture-sim:
 	$(FLOW) capture-sim
 
+# SIMULATIONS OF RELEASE 1.2
+# Scan shift and capture on the ECO netlist with its own chain file, the capture also against the patched
+# synthesis, and the reset from an unknown start.
+.PHONY: scan-sim-1.2 capture-sim-1.2 reset-x-1.2
+scan-sim-1.2 capture-sim-1.2 reset-x-1.2:
+	$(FLOW) $@
+
 # LAYOUT REPORTS
 # STAGE names the database: place, cts, route (default) or final.
 .PHONY: clock-report gating-report cell-report
@@ -74,11 +104,20 @@ clock-report gating-report cell-report:
 	$(FLOW) $@
 
 # CHECKS
-test:
+# The model tests of the release sources and of the patched copy of release 1.2.
+# Each in its own run, since both import a model of the same name.
+test: source-1.2
 	python3 -m pytest -q tests
+	python3 -m pytest -q $(BUILD)/release_1_2/tests
 
 check:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/checks
+
+# The same checks on the patched sources of release 1.2.
+CONFIG_1_2 := signoff/tpg_quadrant_1_2.toml
+.PHONY: check-1.2
+check-1.2: source-1.2
+	signoff run $(CONFIG_1_2) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/checks_1_2
 
 early: place
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/place/tpg_quadrant.def --out $(SIGNOFF_OUT)/early

@@ -72,3 +72,14 @@ function-eco: capture-eco function-patch
 		--allow-empty 'fakeram.*' --top $(DESIGN) --out $(FUNCTION_ECO_DIR)/$(DESIGN).gds,$(FUNCTION_ECO_DIR)/$(DESIGN).gds)
 
 function_eco: function-eco
+
+# EQUIVALENCE OF RELEASE 1.2
+# The ECO netlist against the patched RTL in mode func.
+EQUIV_1_2_DIR = $(shell mkdir -p $(BUILD)/equiv_1_2 && cd $(BUILD)/equiv_1_2 && pwd -P)
+
+.PHONY: equiv-1.2
+equiv-1.2: function-eco
+	$(call stage,equiv_1_2,$(FUNCTION_ECO_DIR)/$(DESIGN).v $(R12_DIR)/design.json $(addprefix $(ROOT)/,$(R12_RTL_FILES)) \
+		$(SYNTH_1_2_DIR)/$(DESIGN).v $(ROOT)/tools/equivalence/job.yaml $(ROOT)/scripts/remove_output.py $(FLOW_FILES) $(R12_FILES),\
+		$(call EQUIV_LAYOUT_RUN,$(EQUIV_1_2_DIR),$(FUNCTION_ECO_DIR)/$(DESIGN).v,$(addprefix $(ROOT)/,$(R12_RTL_FILES)),\
+		$(SYNTH_1_2_DIR)/stages),$(EQUIV_1_2_DIR)/report.json)

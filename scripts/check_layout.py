@@ -438,7 +438,7 @@ def check_scan(report, design, masters, settings):
         return
 
     def next_stop(net):
-        """Scan inputs and scan outputs reached from a net through buffers and lockup latches."""
+        """Scan inputs and scan outputs reached from a net through buffers, inverters and lockup latches."""
         stops, seen, todo = [], set(), [net]
         while todo:
             current = todo.pop()
@@ -452,8 +452,8 @@ def check_scan(report, design, masters, settings):
                 master = components[inst]["master"]
                 if pin == "SI":
                     stops.append((inst, pin))
-                elif BUFFER.match(master) or (LOCKUP.match(master) and pin == "D"):
-                    output = "Y" if BUFFER.match(master) else "Q"
+                elif BUFFER.match(master) or INVERTER.match(master) or (LOCKUP.match(master) and pin == "D"):
+                    output = "Q" if LOCKUP.match(master) else "Y"
                     if output in pin_net[inst]:
                         todo.append(pin_net[inst][output])
         return stops
