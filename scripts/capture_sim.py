@@ -69,11 +69,13 @@ def vector(bits):
     return "%d'h%x" % (len(bits), value)
 
 
-def write_include(chains, shifts, streams, loaded, corrupt, gates, folder):
+def write_include(chains, shifts, streams, loaded, corrupt, gates, deposit, folder):
     longest = max(chain["length"] for chain in chains)
     pad = lambda bits: bits + [0] * (longest - len(bits))
     flipped = [pad([int((chain["chain"], flop["position"]) in corrupt) for flop in chain["flops"]]) for chain in chains]
+    inverted = [pad([int(flop["inverted"]) for flop in chain["flops"]]) for chain in chains]
     lines = [
+        "localparam bit DEPOSIT = 1'b%d;" % int(deposit),
         "localparam int CHAINS = %d;" % len(chains),
         "localparam int LONGEST = %d;" % longest,
         "localparam int LOAD_SHIFTS = %d;" % shifts,
@@ -82,12 +84,13 @@ def write_include(chains, shifts, streams, loaded, corrupt, gates, folder):
         "localparam bit [LOAD_SHIFTS-1:0] LOAD_STREAM [CHAINS] = '{%s};" % ", ".join(vector(s) for s in streams),
         "localparam bit [LONGEST-1:0] LOADED_QN [CHAINS] = '{%s};" % ", ".join(vector(pad(q)) for q in loaded),
         "localparam bit [LONGEST-1:0] CORRUPT [CHAINS] = '{%s};" % ", ".join(vector(f) for f in flipped),
+        "localparam bit [LONGEST-1:0] INVERTED [CHAINS] = '{%s};" % ", ".join(vector(i) for i in inverted),
     ]
     with open(os.path.join(folder, "scan_capture_chains.svh"), "w") as out:
         out.write("\n".join(lines) + "\n")
 
 
-def write_probes(chains, gates, memories, folder):
+def write_probes(chains, gates, memories, registers, deposit, folder):
     lines = ["task automatic sample_flops();"]
     for chain in chains:
         for flop in chain["flops"]:
@@ -109,6 +112,40 @@ def write_probes(chains, gates, memories, folder):
         lines.append("    for (int low = 0; low < %d; low += 32) begin" % width)
         lines.append("      dut.\\%s .mem[word][low +: 32] = $urandom;" % instance)
         lines += ["    end", "  end"]
+    lines += ["endtask", ""]
+
+    # STATE FILES
+    lines += ["task automatic write_registers(input string path);", "  int file;", "  file = $fopen(path, \"w\");"]
+    for name in registers:
+        lines.append("  $fwrite(file, \"%%s %%b\\n\", \"%s\", dut.\\%s .QN);" % (name, name))
+    lines += ["  $fclose(file);", "endtask", "", "task automatic write_srams();", "  int file;",
+              "  file = $fopen(\"srams.txt\", \"w\");"]
+    for number, (instance, _, _) in enumerate(memories):
+        lines.append("  $fwrite(file, \"%d %s %%h\\n\", dut.\\%s .rd_out);" % (number, instance, instance))
+        lines.append("  $writememh(\"sram_%d.hex\", dut.\\%s .mem);" % (number, instance))
+    lines += ["  $fclose(file);", "endtask", ""]
+
+    # DEPOSIT
+    # Each register takes its value on a clock edge of its own: the data and clock nets inside the cell
+    # model are forced and released, because the kit's flops keep their state in a primitive that no
+    # assignment reaches. The cell's own pins stay as the netlist drives them.
+    lines += ["task automatic load_srams();"]
+    if deposit:
+        for instance, (number, value) in sorted(deposit["srams"].items()):
+            words = os.path.join(deposit["folder"], "sram_%d.hex" % number)
+            lines.append("  $readmemh(\"%s\", dut.\\%s .mem);" % (words, instance))
+            lines.append("  dut.\\%s .rd_out = 'h%s;" % (instance, value))
+    lines += ["endtask", "", "task automatic deposit_registers();"]
+    if deposit:
+        values = deposit["registers"]
+        lines += ["  force dut.\\%s .int_fwire_d = 1'b%s;" % (name, values[name]) for name in registers]
+        lines += ["  force dut.\\%s .delayed_CLK = 1'b0;" % name for name in registers]
+        lines.append("  #(SETTLE);")
+        lines += ["  force dut.\\%s .delayed_CLK = 1'b1;" % name for name in registers]
+        lines.append("  #(SETTLE);")
+        lines += ["  release dut.\\%s .delayed_CLK;" % name for name in registers]
+        lines += ["  release dut.\\%s .int_fwire_d;" % name for name in registers]
+        lines.append("  #(SETTLE);")
     lines += ["endtask", ""]
 
     for chain in chains:
@@ -145,15 +182,20 @@ def read_log(path):
     return bench, counts
 
 
-def judge(result, bench, counts, total):
+def judge(result, bench, counts, total, deposit):
     missing = [key for key in COUNTS if key not in counts]
     if missing:
         return "no complete count line in the simulation log, simulator exit %d" % result
     reasons = []
-    if counts["capture_checked"] == 0 or counts["unload_checked"] == 0:
+    # A run loaded by deposit has no chains to unload.
+    unloaded = 0 if deposit else total
+    if counts["capture_checked"] == 0 or (counts["unload_checked"] == 0 and not deposit):
         reasons.append("no flop compared")
-    elif counts["flops"] != total or counts["unload_checked"] != total or counts["capture_checked"] != total:
-        reasons.append("%d flops compared of %d on the chains" % (counts["unload_checked"], total))
+    elif counts["flops"] != total or counts["unload_checked"] != unloaded or counts["capture_checked"] != total:
+        compared = counts["capture_checked" if deposit else "unload_checked"]
+        reasons.append("%d flops compared of %d on the chains" % (compared, total))
+    elif deposit and counts["load_checked"] != total:
+        reasons.append("%d deposited flops checked of %d on the chains" % (counts["load_checked"], total))
     for key, what in (("load_mismatches", "load mismatches"), ("capture_mismatches", "capture mismatches"),
                       ("unload_mismatches", "unload mismatches"), ("unknown_expected", "unknown expected values"),
                       ("bad_clocks", "bad clocks")):
@@ -178,16 +220,38 @@ def captured_state(path, chains):
     return state
 
 
-def compare_state(state, reference_path):
-    reference = {}
-    for line in open(reference_path):
+def read_pairs(path):
+    """Values by instance name, from a file of name and value lines."""
+    values = {}
+    for line in open(path):
         fields = line.split()
         if len(fields) != 2:
-            raise ValueError("unparsed line in %s: %s" % (reference_path, line.strip()))
-        reference[fields[0]] = fields[1]
+            raise ValueError("unparsed line in %s: %s" % (path, line.strip()))
+        values[fields[0]] = fields[1]
+    return values
+
+
+def compare_state(state, reference_path):
+    reference = read_pairs(reference_path)
     missing = sorted(set(reference) ^ set(state))
     differ = sorted(name for name in set(reference) & set(state) if reference[name] != state[name])
     return missing, differ
+
+
+def read_run(folder):
+    """Every register's QN and every SRAM's words and read data that another run had at its capture edge."""
+    srams = {}
+    for line in open(os.path.join(folder, "srams.txt")):
+        fields = line.split()
+        if len(fields) != 3 or not fields[0].isdigit():
+            raise ValueError("unparsed line in %s: %s" % (os.path.join(folder, "srams.txt"), line.strip()))
+        srams[fields[1]] = (int(fields[0]), fields[2])
+    return {"folder": folder, "registers": read_pairs(os.path.join(folder, "registers_loaded.txt")), "srams": srams}
+
+
+def sram_words(folder, number):
+    with open(os.path.join(folder, "sram_%d.hex" % number)) as handle:
+        return handle.read()
 
 
 def main():
@@ -205,11 +269,17 @@ def main():
     parser.add_argument("--reference", help="capture_state.txt of another run with the same chains and seed")
     parser.add_argument("--corrupt-expected", type=int, default=0, metavar="N", help="flip N expected bits")
     parser.add_argument("--break-chain", action="store_true", help="swap two entries in a copy of the chain file")
+    parser.add_argument("--deposit", metavar="RUN", help="folder of a run on another netlist with the same register names: "
+                        "its state at the capture edge is deposited here instead of a load, and every register's "
+                        "capture must equal that run's")
     args = parser.parse_args()
 
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
-    for name in (REPORT, "simulation.log", "captured_qn.txt", "capture_state.txt"):
+    stale = [REPORT, "simulation.log", "captured_qn.txt", "capture_state.txt", "registers_loaded.txt",
+             "registers_captured.txt", "srams.txt"]
+    stale += [name for name in os.listdir(out) if re.match(r"sram_\d+\.hex$", name)]
+    for name in stale:
         if os.path.exists(os.path.join(out, name)):
             os.remove(os.path.join(out, name))
     report = ["netlist %s" % os.path.abspath(args.netlist), "chains %s" % os.path.abspath(args.chains),
@@ -225,7 +295,12 @@ def main():
     command = os.environ.get("CAPTURE_SIM")
     if not command or "{files}" not in command or "{top}" not in command:
         return finish("CAPTURE_SIM must hold the simulator command with {files} and {top}")
-    for path in [args.netlist, args.chains, args.models] + ([args.reference] if args.reference else []):
+    inputs = [args.netlist, args.chains, args.models] + ([args.reference] if args.reference else [])
+    if args.deposit:
+        source = os.path.abspath(args.deposit)
+        inputs += [os.path.join(source, name) for name in ("registers_loaded.txt", "registers_captured.txt", "srams.txt")]
+        report.append("deposit from %s" % source)
+    for path in inputs:
         if not os.path.exists(path):
             return finish("%s is missing" % path)
 
@@ -257,12 +332,29 @@ def main():
         gates = [name for name, _ in instances(text, r"ICG\w+")]
         memories = [(name,) + memory_size(os.path.join(root, "sim", master + ".sv"))
                     for name, master in instances(text, "|".join(re.escape(macro) for macro in macros))]
-        write_include(chains, shifts, streams, loaded, corrupt, len(gates), out)
-        write_probes(chains, gates, memories, out)
+        registers = [name for name, _ in instances(text, r"DFF\w+|SDF\w+")]
+        deposit = None
+        if args.deposit:
+            deposit = read_run(source)
+            for what, here, there in (("registers", registers, deposit["registers"]),
+                                      ("SRAMs", [memory[0] for memory in memories], deposit["srams"])):
+                if set(here) != set(there):
+                    return finish("%d %s of the netlist and the deposit run pair with no other, for example %s" % (
+                        len(set(here) ^ set(there)), what, sorted(set(here) ^ set(there))[0]))
+            unknown = sorted(name for name, value in deposit["registers"].items() if value not in ("0", "1"))
+            if unknown:
+                return finish("%d registers have no known value to deposit, for example %s" % (len(unknown), unknown[0]))
+            loaded = [[int(deposit["registers"][flop["instance"]]) for flop in chain["flops"]] for chain in chains]
+        write_include(chains, shifts, streams, loaded, corrupt, len(gates), bool(deposit), out)
+        write_probes(chains, gates, memories, registers, deposit, out)
     except (SystemExit, ValueError, KeyError, OSError) as error:
         return finish(str(error))
-    report.append("%d flops on %d chains, %d load shifts twice, %d clock gates, %d SRAMs filled from the seed" % (
-        total, len(chains), shifts, len(gates), len(memories)))
+    if deposit:
+        report.append("%d registers and %d SRAMs deposited, %d flops on %d chains, %d clock gates" % (
+            len(registers), len(memories), total, len(chains), len(gates)))
+    else:
+        report.append("%d flops on %d chains, %d load shifts twice, %d clock gates, %d SRAMs filled from the seed" % (
+            total, len(chains), shifts, len(gates), len(memories)))
 
     files = ["+incdir+" + out, os.path.join(out, "cells.v")]
     files += [os.path.join(root, "sim", name + ".sv") for name in macros]
@@ -305,7 +397,7 @@ def main():
             counts.get(key, 0) for key in ("load_mismatches", "capture_mismatches", "unload_mismatches",
                                            "unknown_expected", "bad_clocks")))
     report.append("simulator exit %d" % result)
-    failure = judge(result, bench, counts, total)
+    failure = judge(result, bench, counts, total, bool(deposit))
 
     # CAPTURED STATE
     reasons = [failure] if failure else []
@@ -330,6 +422,34 @@ def main():
             reasons.append("reference unread (%s)" % error)
     elif args.reference:
         reasons.append("no comparison with the reference")
+
+    # DEPOSIT RUN
+    # The deposit must leave every SRAM and register as the other run had them, and every register must then
+    # capture the same value as there, chain flops and the others alike.
+    if deposit:
+        try:
+            here = read_run(out)["srams"]
+            differ = [name for name, (number, value) in sorted(deposit["srams"].items())
+                      if name not in here or here[name][1] != value
+                      or sram_words(out, here[name][0]) != sram_words(source, number)]
+            report.append("SRAMs before the capture edge: %d here, %d with other words or read data than in %s" % (
+                len(here), len(differ), source))
+            if differ:
+                reasons.append("%d SRAMs differ from the deposit run, for example %s" % (len(differ), differ[0]))
+        except (OSError, ValueError) as error:
+            reasons.append("SRAMs before the capture edge unread (%s)" % error)
+        for when, path in (("before", "registers_loaded.txt"), ("after", "registers_captured.txt")):
+            try:
+                here = read_pairs(os.path.join(out, path))
+                missing, differ = compare_state(here, os.path.join(source, path))
+                report.append("registers %s the capture edge: %d here, %d in one run only, %d other values than in %s" % (
+                    when, len(here), len(missing), len(differ), source))
+                report += ["differs %s the capture edge: %s" % (when, name) for name in (missing + differ)[:10]]
+                if missing or differ:
+                    reasons.append("%d registers differ from the deposit run %s the capture edge" % (
+                        len(missing) + len(differ), when))
+            except (OSError, ValueError) as error:
+                reasons.append("registers %s the capture edge unread (%s)" % (when, error))
 
     for line in report[3:]:
         print("capture sim: " + line)

@@ -1,9 +1,9 @@
-// Scan capture of a stitched netlist, checked at every flop after one clk_scan pulse and again at the scan outputs.
+// Scan capture of a netlist, loaded through its chains or by deposit, checked at every flop after one clk_scan pulse.
 `timescale 1ns/1ps
 
 module scan_capture_tb;
 
-  // Chain lengths, load pattern and planted faults of the netlist under test
+  // Chain lengths and polarity, load pattern and planted faults of the netlist under test
   `include "scan_capture_chains.svh"
 
   localparam real HALF_PERIOD = 5.0;   // clk_scan at 100 MHz
@@ -163,19 +163,22 @@ module scan_capture_tb;
   endtask
 
   // UNLOAD CHECK
-  // After k shifts scan_out shows the QN that position LENGTH - 1 - k had after capture, inverted once per
-  // shift, because every SDFH inverts and the lockup latches do not.
+  // After k shifts scan_out shows the QN that position LENGTH - 1 - k had after capture, inverted where the
+  // polarity of that position and of the last one differ. Every SDFH inverts, but an inverter on the scan
+  // path can break the alternation, as in chain 4 of release 1.2.
   task automatic check_unload(input int shifts);
     logic want;
+    int   position;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (shifts < LENGTH[chain]) begin
-        want = expected[chain][LENGTH[chain] - 1 - shifts] ^ shifts[0];
+        position = LENGTH[chain] - 1 - shifts;
+        want = expected[chain][position] ^ INVERTED[chain][position] ^ INVERTED[chain][LENGTH[chain] - 1];
         unload_checked++;
         if (scan_out[chain] !== want) begin
           unload_mismatches++;
           if (unload_mismatches <= REPORT_LIMIT) begin
             $display("capture: unload chain %0d position %0d gives scan_out %b after %0d shifts, expected %b", chain,
-                     LENGTH[chain] - 1 - shifts, scan_out[chain], shifts, want);
+                     position, scan_out[chain], shifts, want);
           end
         end
       end
@@ -191,10 +194,17 @@ module scan_capture_tb;
 
     // LOAD
     // The first pass leaves every flop known. The SRAMs are filled after it, because its early shifts
-    // write unknown data, and in the second pass every SRAM read and write is known.
-    load();
-    fill_srams(seed);
-    load();
+    // write unknown data, and in the second pass every SRAM read and write is known. A netlist without
+    // chains takes the state of another run by deposit instead.
+    if (DEPOSIT) begin
+      #(SETTLE);
+      load_srams();
+      deposit_registers();
+    end else begin
+      load();
+      fill_srams(seed);
+      load();
+    end
     sample_flops();
     check_load();
 
@@ -207,6 +217,8 @@ module scan_capture_tb;
     loaded_qn = qn;
     loaded_d = d;
     clock_before = clock;
+    write_registers("registers_loaded.txt");
+    write_srams();
     for (int gate = 0; gate < GATES; gate++) begin
       if (gate_name(gate) != "") begin
         $display("capture: gate %s enable %b", gate_name(gate), gate_enable[gate]);
@@ -233,15 +245,18 @@ module scan_capture_tb;
       end
     end
     $fclose(state_file);
+    write_registers("registers_captured.txt");
 
     // UNLOAD
-    scan_en = 1'b1;
-    scan_in = '0;
-    #(SETTLE);
-    check_unload(0);
-    for (int shift = 1; shift < LONGEST; shift++) begin
-      pulse();
-      check_unload(shift);
+    if (!DEPOSIT) begin
+      scan_en = 1'b1;
+      scan_in = '0;
+      #(SETTLE);
+      check_unload(0);
+      for (int shift = 1; shift < LONGEST; shift++) begin
+        pulse();
+        check_unload(shift);
+      end
     end
 
     // VERDICT
@@ -252,7 +267,7 @@ module scan_capture_tb;
     $display("capture: counts capture_checked=%0d capture_mismatches=%0d unload_checked=%0d unload_mismatches=%0d",
              capture_checked, capture_mismatches, unload_checked, unload_mismatches);
     if (load_mismatches + capture_mismatches + unload_mismatches + unknown_expected + bad_clocks > 0
-        || capture_checked == 0 || unload_checked == 0) begin
+        || capture_checked == 0 || (unload_checked == 0 && !DEPOSIT)) begin
       $display("capture: FAIL");
       $error("scan capture failed");
     end else begin
