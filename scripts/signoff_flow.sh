@@ -1,6 +1,6 @@
 #!/bin/bash
-# Rebuilds release 1.0 to GDS and the capture ECO of release 1.1 on it, runs the whole sign-off of each
-# database and the project's own checks on both.
+# Rebuilds release 1.0 to GDS, the capture ECO of release 1.1 on it and the functional ECO of release 1.2
+# on that, runs the whole sign-off of each database and the project's own checks on all three.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -69,12 +69,19 @@ step reset-x make --no-print-directory reset-x
 step views-check make --no-print-directory views-check
 
 # RELEASE 1.1
+# Its sign-off starts once that of release 1.0 has ended, since two at once would share the memory.
 build capture-eco eco-views
 if [ -n "$release_signoff" ]; then
   wait "$release_signoff"
   grep -q "^signoff-1.0 *pass " "$out/summary.txt" || failed+=(signoff-1.0)
 fi
-step signoff-1.1 signoff_run signoff/tpg_quadrant_eco.toml build/signoff/eco signoff-1.1
+eco_signoff=
+if [ "$built" = 1 ]; then
+  ( step signoff-1.1 signoff_run signoff/tpg_quadrant_eco.toml build/signoff/eco signoff-1.1 ) &
+  eco_signoff=$!
+else
+  step signoff-1.1 true
+fi
 
 step clock-report-eco make --no-print-directory clock-report STAGE=capture_eco
 step gating-report-eco make --no-print-directory gating-report STAGE=capture_eco
@@ -85,8 +92,25 @@ step capture-sim-eco make --no-print-directory capture-sim CAPTURE_STAGE=capture
 step reset-x-eco make --no-print-directory reset-x-eco
 step eco-views-check make --no-print-directory eco-views-check
 
+# RELEASE 1.2
+build source-1.2 synth-1.2 function-patch function-eco views-1.2
+step equiv-1.2 make --no-print-directory equiv-1.2
+step clock-report-1.2 make --no-print-directory clock-report STAGE=function_eco
+step gating-report-1.2 make --no-print-directory gating-report STAGE=function_eco
+step cell-report-1.2 make --no-print-directory cell-report STAGE=function_eco
+step layout-check-1.2 make --no-print-directory layout-check-1.2
+step scan-sim-1.2 make --no-print-directory scan-sim-1.2
+step capture-sim-1.2 make --no-print-directory capture-sim-1.2
+step reset-x-1.2 make --no-print-directory reset-x-1.2
+step views-check-1.2 make --no-print-directory views-1.2-check
+if [ -n "$eco_signoff" ]; then
+  wait "$eco_signoff"
+  grep -q "^signoff-1.1 *pass " "$out/summary.txt" || failed+=(signoff-1.1)
+fi
+step signoff-1.2 signoff_run signoff/tpg_quadrant_1_2.toml build/signoff/release_1_2 signoff-1.2
+
 echo
-for name in signoff-1.0 signoff-1.1; do
+for name in signoff-1.0 signoff-1.1 signoff-1.2; do
   if [ -s "$out/verdict_$name.txt" ]; then
     echo "$name:"
     cat "$out/verdict_$name.txt"
