@@ -11,7 +11,9 @@ requirements gave findings S1 to S5.
 The last column names the bench run (``+test=NAME``, vectors in
 ``tests/cases/NAME``) or flow run that covers the finding. The state of each
 run is in the last section. Release 1.1 changes no RTL and adds only delay cells to the
-layout of release 1.0, so the bench runs and mutants cover both releases.
+layout of release 1.0, so the bench runs and mutants cover both releases. Findings E1 to E4 come
+from a review of the release 1.2 change, and their bench runs are those of the patched bench of
+release 1.2 (``eco/release_1_2.patch``).
 
 Findings
 --------
@@ -173,6 +175,55 @@ Findings
        early or runs on is discarded by every node without an access, and
        the node waits for a header after a low cycle.
      - bench ``reset_ring`` (truncated packets at the input)
+   * - E1
+     - high
+     - The first plan of release 1.2 loaded a start value into the crossing
+       count at alignment. A realign written from the ring completes at an
+       arbitrary core cycle, so the same value lands on crossings one
+       apart, and after a core reset alignment returns before any write can
+       complete.
+     - A persistent ``CROSSING_OFFSET`` is added to the count modulo 3564
+       where TWR takes slot 0, under the configuration-change rule. Software
+       measures it after each alignment, and no realign is needed.
+     - release 1.2 bench ``offset_edge`` (write on each side of the TWR
+       slot-0 edge), ``crossing_wrap`` (offset across the wrap),
+       ``offset_resets`` (core reset keeps the offset while the count
+       restarts)
+   * - E2
+     - medium
+     - With logic not kept in the frozen check, no sign-off item sees the
+       rewired chains. The shift and capture simulations would read the
+       placement's chain file, short of the new flops, and the capture
+       reference of release 1.0 lacks them.
+     - The ECO traces its own chain file (order and polarity) from the
+       stitched database. The release 1.2 simulations and the layout check
+       read it and the ECO DEF, and the capture reference is the patched
+       synthesis.
+     - ``make scan-sim-1.2``, ``make capture-sim-1.2`` and ``make
+       layout-check-1.2``, each seen failing on a bad input
+   * - E3
+     - medium
+     - The interface, the specification and the loading order state the old
+       rule (slot-0 switching, "crossing number 0", "modulo 4096", "first
+       frame sent"), so a bench written from them checks behaviour that the
+       RTL lacks.
+     - Every text that states the rule is changed. The count starts at the
+       first crossing framed after alignment, whether or not the link sends
+       it, and the collision of an offset write with the TWR slot-0 edge is
+       stated.
+     - release 1.2 bench ``offset_edge`` (write completing one edge before
+       and at the TWR slot-0 edge), ``offset_resets`` (link reset released
+       after alignment)
+   * - E4
+     - medium
+     - Decoding 0x09 adds a 13th flop (``select_base[9]``), the new
+       read-back source changes the next state of the response data, and a
+       comparison of netlists by register name finds only added registers.
+     - New registers come from the patched synthesis, changed ones from
+       rounds of equivalence between the two syntheses, and the counts and
+       goals from those runs.
+     - ``make function-patch`` (25 new and 27 changed registers), sign-off
+       frozen and equiv of the release 1.2 configuration
 
 Status of the covering runs
 ---------------------------

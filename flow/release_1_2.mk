@@ -41,7 +41,7 @@ PATCH_LIBERTY := $(foreach vt,LVT SLVT,--liberty '$(PLATFORM_DIR)/lib/NLDM/asap7
 	--liberty '$(PLATFORM_DIR)/lib/NLDM/fakeram*.lib'
 
 .PHONY: function-patch
-function-patch: synth-1.2
+function-patch: synth-1.2 place
 	$(call stage,function_patch,$(BUILD)/synth/$(DESIGN).v $(SYNTH_1_2_DIR)/$(DESIGN).v $(ROOT)/scripts/eco_patch.py \
 		$(ROOT)/scripts/netlist.py $(ROOT)/tools/equivalence/registers.yaml $(BUILD)/place/scan_chains.json $(FLOW_FILES) \
 		$(R12_FILES),\
