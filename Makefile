@@ -58,6 +58,16 @@ picture-final: final
 		openroad -no_init -no_splash -exit scripts/picture.tcl
 	convert $(FINAL_PICTURE) -resize 800x -colors 64 $(FINAL_PICTURE)
 
+# Picture of the area of the release 1.2 ECO, with its added cells marked.
+ECO_PICTURE ?= runs/r11_function_eco.png
+ECO_PICTURE_AREA := 140 30 220 88
+.PHONY: picture-1.2
+picture-1.2: function-eco
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/function_eco/tpg_quadrant.def PICTURE_PNG=$(BUILD)/function_eco/area.png \
+		PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_WIDTH=1400 openroad -no_init -no_splash -exit scripts/picture_eco.tcl
+	python3 scripts/eco_picture.py --picture $(BUILD)/function_eco/area.png --area $(ECO_PICTURE_AREA) \
+		--changes $(BUILD)/function_eco/changes.rpt --out $(ECO_PICTURE)
+
 # HAND-OFF VIEWS
 # views-check times each corner's model against the flat final database.
 .PHONY: views views-check
