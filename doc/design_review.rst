@@ -252,4 +252,14 @@ enable slack (R1), release 1.1     +170.6 ps at worst on the ECO database      3
                                    (r09)
 routed timing (R12), release 1.1   setup +86.1 ps at SS, hold +3.0 ps at FF    3231a26
                                    in mode capture (sign-off slack, r09)
+bench of release 1.2 (E1, E3)      all twelve entries pass in Verilator, four  a646713
+                                   new cases among them (sign-off bench, r11)
+mutants of release 1.2             29 of 30 caught, 20 of 20 in control logic  a646713
+                                   (sign-off, r11)
+patch of release 1.2 (E4)          25 new, 27 changed registers, 487 cone      a646713
+                                   cells (r11); frozen and equiv pass
+chains of release 1.2 (E2)         shift, capture and layout check pass on     a646713
+                                   the ECO's own chain file (r11)
+routed timing (R12), release 1.2   setup +44.0 ps at SS, hold +3.2 ps at FF    a646713
+                                   in mode capture (sign-off slack, r11)
 =================================  ==========================================  ========

@@ -12,36 +12,42 @@ fresh clone at commit 8945483, from synthesis to GDS, and then ran the whole sig
 project's own checks on the final database, ``make views`` and ``make views-check`` included. Every
 step passed, and the sign-off verdict was SIGNOFF PASS.
 
-The chip takes release 1.1, which is the final database of release 1.0 with 63 delay cells added ahead
-of lane input registers for hold in mode capture (``make capture-eco``). Its pins, outline, clock tree
-and every other cell are those of release 1.0, so the figures of r07 hold for it unless r09 is named.
-"r09" is run r09, in which ``make signoff`` from a fresh clone at commit 3231a26 rebuilt release 1.0
-and the ECO, ran the whole sign-off of both and the own checks on both databases, ``make eco-views``
-and ``make eco-views-check`` included.
+The chip takes release 1.2. Release 1.1 is the final database of release 1.0 with 63 delay cells added
+ahead of lane input registers for hold in mode capture (``make capture-eco``). Release 1.2 is the
+release 1.1 database with a functional ECO that makes the header's crossing number the bunch-crossing
+ID (``make function-eco``): 512 cells added and 242 removed between the north opening and the map SRAM,
+with the pins, outline, clock tree and every other cell of release 1.1. The figures of r07 hold for it
+unless r09 or r11 is named. "r09" is run r09, in which ``make signoff`` from a fresh clone at commit
+3231a26 rebuilt release 1.0 and the capture ECO, ran the whole sign-off of both and the own checks on
+both databases, ``make eco-views`` and ``make eco-views-check`` included. "r11" is run r11, in which
+``make signoff`` from a fresh clone at commit a646713 rebuilt the three releases and ran the three
+sign-off configurations and the own checks on the three databases, ``make views-1.2`` and ``make
+views-1.2-check`` included.
 
 Hand-off views
 --------------
 
-``make eco-views`` writes the views of release 1.1 from the ECO database. The abstract, the four
-timing models and the pin order file are committed under ``views/1.1/``, and the rebuilt check of
-the release 1.1 configuration holds them equal to a fresh build. The netlist, parasitics, layout and
-constraints are copies that the same command leaves in ``build/flow/eco_views/``. The abstract and the
-pin order file are those of release 1.0 below their first line. ``views/`` keeps the views of release
-1.0, written by ``make views`` from its final database, with the files named below.
+``make views-1.2`` writes the views of release 1.2 from the ECO database. The abstract, the four
+timing models and the pin order file are committed under ``views/1.2/``, and the rebuilt check of
+the release 1.2 configuration holds them equal to a fresh build. The netlist, parasitics, layout and
+constraints are copies that the same command leaves in ``build/flow/views_1_2/``. The abstract and the
+pin order file are those of release 1.0 below their first line. ``views/1.1/`` keeps the views of
+release 1.1 (``make eco-views``) and ``views/`` those of release 1.0 (``make views``), with the same
+files.
 
 ==========================================  ==============================================
 file                                        contents
 ==========================================  ==============================================
-``views/1.1/tpg_quadrant.lef``              abstract
-``views/1.1/tpg_quadrant_ss.lib``           timing model of mode func, SS
-``views/1.1/tpg_quadrant_ff.lib``           timing model of mode func, FF
-``views/1.1/tpg_quadrant_test_ss.lib``      timing model of mode shift, SS
-``views/1.1/tpg_quadrant_test_ff.lib``      timing model of mode shift, FF
-``views/1.1/tpg_quadrant.pins``             pin order
-``build/flow/eco_views/tpg_quadrant.v``     final netlist
-``build/flow/eco_views/tpg_quadrant.spef``  final parasitics, the file that sign-off times
-``build/flow/eco_views/tpg_quadrant.gds``   merged layout
-``build/flow/eco_views/sdc/``               constraints of modes func, shift and capture
+``views/1.2/tpg_quadrant.lef``              abstract
+``views/1.2/tpg_quadrant_ss.lib``           timing model of mode func, SS
+``views/1.2/tpg_quadrant_ff.lib``           timing model of mode func, FF
+``views/1.2/tpg_quadrant_test_ss.lib``      timing model of mode shift, SS
+``views/1.2/tpg_quadrant_test_ff.lib``      timing model of mode shift, FF
+``views/1.2/tpg_quadrant.pins``             pin order
+``build/flow/views_1_2/tpg_quadrant.v``     final netlist
+``build/flow/views_1_2/tpg_quadrant.spef``  final parasitics, the file that sign-off times
+``build/flow/views_1_2/tpg_quadrant.gds``   merged layout
+``build/flow/views_1_2/sdc/``               constraints of modes func, shift and capture
 ==========================================  ==============================================
 
 Abstract
@@ -367,8 +373,13 @@ The timing models of mode shift (``tpg_quadrant_test_ss.lib`` and ``tpg_quadrant
 the chip time its chains through the four copies. They carry the setup and hold of every
 ``scan_in`` against clk_scan and a clk_scan to ``scan_out`` arc for every chain. The least
 clock-to-output of ``scan_out`` is 339.6 ps at SS and 204.5 ps at FF (r09). They also carry clk_scan
-arcs to ``link_data`` and the ring outputs, because the model writer leaves out the false paths of
-mode shift, so the chip must except those outputs in shift itself. ``scan_en``, ``scan_mode`` and
+arcs to ``link_data`` and the ring outputs in release 1.1, because the model writer leaves out the
+false paths of mode shift, so a chip that takes release 1.1 must except those outputs in shift
+itself. The test models of release 1.2 carry no arcs that the block's shift constraints except:
+``make views-1.2`` removes the timing groups of every output that a mode names in a plain
+``set_false_path -to``, which in mode shift are ``link_data``, ``ring_out_data`` and
+``ring_out_valid``. Those outputs keep their pins, and the chip needs no exception of its own for
+them. ``scan_en``, ``scan_mode`` and
 the functional inputs have no arcs, since they are constant in shift. Capture has no model, and a
 chip times its capture paths to the port budgets above.
 
@@ -485,3 +496,24 @@ scan_outputs (shift)   5685.3 / 5673.5  117.5 / 117.9  5834.3 / 5818.9  55.6 / 5
 
 The largest difference is 17.2 ps, ``scan_in`` setup at FF in mode shift. With the delay cells,
 lane input hold at FF reads +25.6 ps in the model against +29.4 ps flat.
+
+``make views-1.2-check`` does the same for the views of release 1.2 against the flat release 1.2
+database. It also counts the ports that carry arcs in the model and the outputs that the mode
+excepts outright, fails on a model arc at an excepted output, and reports a port group with no arc in
+the model and no path flat as such. In mode shift the link outputs (160 excepted) and the ring outputs
+(9 excepted) have no arcs in either view. The figures of r11, in ps, model / flat:
+
+=====================  ===============  =============  ===============  =============
+port group             setup at SS      hold at SS     setup at FF      hold at FF
+=====================  ===============  =============  ===============  =============
+lane_inputs            133.4 / 149.0    45.2 / 45.9    286.9 / 303.7    25.6 / 29.6
+ring_inputs            9021.1 / 9018.3  50.1 / 46.5    9464.6 / 9463.2  18.9 / 16.9
+resets                 850.0 / 860.1    none           869.6 / 874.7    none
+link_outputs           775.1 / 787.8    96.7 / 83.6    862.8 / 869.9    51.8 / 39.6
+ring_outputs           9690.1 / 9700.4  148.7 / 153.2  9831.4 / 9837.8  71.4 / 74.6
+scan_outputs           219.9 / 206.6    115.0 / 116.3  368.9 / 354.0    55.8 / 53.4
+scan_inputs (shift)    5730.7 / 5744.9  38.2 / 40.1    5835.0 / 5851.6  10.8 / 14.7
+scan_outputs (shift)   5684.8 / 5673.3  117.5 / 117.9  5833.9 / 5819.1  55.8 / 53.6
+=====================  ===============  =============  ===============  =============
+
+The largest difference is 16.8 ps, lane input setup at FF in mode func.

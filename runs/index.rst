@@ -130,3 +130,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 6,945
      - ``r10_release.rst``
+   * - r11
+     - a646713
+     - releases 1.0, 1.1 and the functional ECO of release 1.2, ``make signoff``, fresh clone
+     - 46,930
+     - +44.0
+     - 0
+     - +3.2 (FF, capture)
+     - 0
+     - 0
+     - 6,975
+     - ``r11_function_eco.rst``

@@ -14,6 +14,21 @@ tpg_quadrant,setup_slack_ns,0.086126
 tpg_quadrant,synth_cells,38296
 tpg_quadrant,timed_endpoints,33044
 tpg_quadrant,wire_length_um,446203
+tpg_quadrant_1_2,bench_latency_cycles,15
+tpg_quadrant_1_2,bench_towers_per_crossing,84
+tpg_quadrant_1_2,cell_area_um2,6974.72
+tpg_quadrant_1_2,core_area_um2,30423.4
+tpg_quadrant_1_2,die_area_um2,32041.5
+tpg_quadrant_1_2,excepted_endpoints,1665
+tpg_quadrant_1_2,exceptions,17
+tpg_quadrant_1_2,hold_slack_ns,0.003193
+tpg_quadrant_1_2,max_delays_ns,0.891
+tpg_quadrant_1_2,period_ns,0.891
+tpg_quadrant_1_2,power_mw,39.5283
+tpg_quadrant_1_2,setup_slack_ns,0.044043
+tpg_quadrant_1_2,synth_cells,38401
+tpg_quadrant_1_2,timed_endpoints,49896
+tpg_quadrant_1_2,wire_length_um,451899
 tpg_quadrant_eco,bench_latency_cycles,15
 tpg_quadrant_eco,bench_towers_per_crossing,84
 tpg_quadrant_eco,cell_area_um2,6945.33
