@@ -262,4 +262,7 @@ chains of release 1.2 (E2)         shift, capture and layout check pass on     a
                                    the ECO's own chain file (r11)
 routed timing (R12), release 1.2   setup +44.0 ps at SS, hold +3.2 ps at FF    a646713
                                    in mode capture (sign-off slack, r11)
+release 1.2 (release run)          SIGNOFF PASS of the three configurations    839b281
+                                   under the release bars, every own check
+                                   passed, figures as in r11 (r12)
 =================================  ==========================================  ========

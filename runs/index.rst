@@ -141,3 +141,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 6,975
      - ``r11_function_eco.rst``
+   * - r12
+     - 839b281
+     - release 1.2, ``make signoff`` with the release bars for releases 1.0, 1.1 and 1.2, fresh clone
+     - 46,930
+     - +44.0
+     - 0
+     - +3.2 (FF, capture)
+     - 0
+     - 0
+     - 6,975
+     - ``r12_release.rst``
