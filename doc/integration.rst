@@ -301,9 +301,31 @@ crossing, so we mask the lanes before loading and unmask them last:
    enters TWR after the write completes, the crossing number is the orbit position. The count runs
    on, and no realign is needed.
 
-The crossing count restarts at every alignment, so steps 8 and 9 are repeated after a core reset, a
-write of ``CONTROL[1]``, or whenever ``STATUS[0]`` has been seen low. Copies of earlier releases have
-no offset ("tpg_quadrant specification", section Earlier releases).
+Copies of earlier releases have no offset ("tpg_quadrant specification", section Earlier releases).
+
+Every alignment restarts the crossing count from 0 and keeps ``CROSSING_OFFSET``, so the frames that
+follow carry the new count plus the offset that was set for the alignment before. Their crossing number
+is in general not the orbit position, no header bit marks them, and ``STATUS[0]`` reads 1 while they
+are sent ("tpg_quadrant specification", section Link frame). A copy aligns first at step 6 and
+again after every core reset and every write of ``CONTROL[1]``. After each alignment, and whenever
+``STATUS[0]`` has been seen low, the chip software must:
+
+* wait for ``STATUS[0]`` to read 1 (step 7),
+* measure K and B again and write ``CROSSING_OFFSET`` again (steps 8 and 9), even when the old value
+  was right before the alignment.
+
+Until then the frames of that copy carry an unaligned number. The chip must treat every frame of
+the copy as unaligned from the moment alignment is dropped (rst_core_n falls, or the ``CONTROL[1]``
+write is sent) until the response to the offset write of step 9 has arrived. At the pins of the copy
+the last unaligned frame is the last one whose slot 0 enters TWR at or before the core edge that loads
+the write. Word 0 of a frame leaves three core cycles after its slot 0 enters TWR (four in the other
+link phase), while the ring node starts the response only after the core's acknowledgement has
+crossed into clk_ring and been withdrawn, several ring cycles after that edge. Every frame whose word
+0 leaves the copy after the first byte of the response is on its ``ring_out`` therefore carries the
+new number. This margin is read from the RTL and was not simulated.
+
+A ring reset does not realign, but it clears the offset while the count runs on, so the number is the
+bare count until step 9 is repeated.
 
 The copies are loaded one after the other. In running operation a new map goes into the page not in
 use and takes effect with a write of ``CONTROL[0]``, taken with the marker that opens a crossing. Map

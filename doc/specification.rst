@@ -188,6 +188,19 @@ crossing number of frame N is::
 ``CROSSING_OFFSET`` is read when slot 0 of crossing N enters TWR (see
 Configuration changes). With the offset at 0 the number is the count itself.
 
+Every alignment restarts the count from 0 and keeps ``CROSSING_OFFSET`` (see
+Alignment), so the offset in the register still belongs to the previous
+alignment. From the first frame after the alignment, whose number TWR takes
+at the edge that starts c0 + 11 of its crossing, the crossing number is
+therefore in general not the orbit position. It stays so up to the last frame
+whose slot 0 enters TWR at or before the edge at which the core loads the
+first write of ``CROSSING_OFFSET`` after the alignment, and the next frame
+carries the number of the new offset. No header bit marks the frames in
+between, and ``STATUS[0]`` reads 1 throughout. A ring reset clears the offset
+while the count runs on, so the number is the bare count from the first
+frame whose slot 0 enters TWR after the clear until the offset is written
+again.
+
 The CRC-32 uses the polynomial 0x04C11DB7, starts each frame at 0xFFFFFFFF,
 and takes words 0 to 12 whole and then bits [95:0] of word 13, each from its
 highest bit down, with no reflection and no final inversion. CRC bit 31 is
@@ -316,7 +329,9 @@ counter aligns again only after a core reset or a write of ``CONTROL[1]``.
 That write drops alignment at once: no data crossing starts after it, frames
 already started are completed, and the search above starts again from the
 next cycle. Every new alignment restarts the crossing count from 0 at its
-first framed crossing and keeps ``CROSSING_OFFSET``.
+first framed crossing and keeps ``CROSSING_OFFSET``, so the crossing number
+is not the orbit position until the offset is written again (see Link
+frame).
 
 Crossing flags. Crossing N carries data on lane l when lane l is unmasked and
 its marker is at slot 27 of crossing N-1. Crossing N carries data when any

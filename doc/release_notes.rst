@@ -1,0 +1,181 @@
+Release notes
+=============
+
+tpg_quadrant is handed off as a signed-off database with its views. Release
+1.0 was built from the frozen RTL, and every later release is an ECO on the
+database of the release before it. The sources, scripts, constraints and
+sign-off configurations of the earlier releases stay in the project, and
+``make signoff`` still rebuilds and signs off each of them against its own
+rows in ``runs/signoff.csv``.
+
+A figure in the section of a release is from its release run unless another
+run is named.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the header's crossing number (word 0, bits [19:8]) the
+bunch-crossing ID of the LHC orbit. The crossing count runs from 0 to 3563
+and then 0 again, and the new register 0x09 ``CROSSING_OFFSET`` shifts it
+modulo 3564, so that software can set the number to the orbit position after
+each alignment.
+
+The change was made the way a released block is changed. The RTL, bench,
+model and vector changes are a patch in ``eco/``, which make applies to a
+copy of the sources in the build folder, and a functional ECO puts the new
+and changed registers of the patched synthesis, with their fan-in cones, into
+the release 1.1 database. The sources, scripts, constraints and
+configurations of releases 1.0 and 1.1 are unchanged, and so are their record
+rows.
+
+Release 1.2 is commit 839b281. Its release run r12, ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone at that commit, gave SIGNOFF
+PASS for the three configurations under the release bars, with nothing on
+the pending list and every record figure within its bounds, and every own
+check passed on the three databases. Run r11, ``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh clone at commit a646713, measured the
+ECO and wrote the record rows of release 1.2, and r12 gave the same figures.
+
+Closed in this release:
+
+- The crossing count and ``CROSSING_OFFSET``, with its range check (status 3
+  above 3563) and the edge at which TWR takes it, are stated in the
+  specification and the interface. The specification, section Earlier
+  releases, says what releases 1.0 and 1.1 did, and the integration notes,
+  section Loading order, give the procedure that sets the number to the
+  orbit.
+- The patched bench keeps every run of release 1.1 and adds the cases
+  ``crossing_wrap``, ``offset_edge``, ``offset_resets`` and
+  ``offset_capture``. Each was seen failing on the release 1.1 RTL.
+- The patch of the layout comes from the syntheses (``make
+  function-patch``). It holds 25 new registers, 27 changed ones found by
+  rounds of equivalence between the synthesis of release 1.1 and that of the
+  patched copy, and their 487 cone cells (run r11).
+- The ECO stage (``make function-eco``, in ``build/flow/function_eco``) adds
+  them to the release 1.1 database with every start cell locked. It clocks the new flops from the
+  nearest leaf of the ungated clk_core tree and stitches them into the
+  nearest clk_core chains with their polarity kept. It then removes the 242
+  cells that drive nothing, repairs only new cells and nets, routes only what
+  changed, and writes its own chain file from the stitched database.
+- The sign-off configuration of release 1.2 times func, shift and capture.
+  It freezes the pins, pin order, outline, placement and clock tree of the
+  release 1.1 DEF, with the removed cells and new flops listed as exceptions,
+  and sets ceilings on the cells added and removed. Equivalence with the
+  patched synthesis and the patched RTL stands for the logic.
+- The test-mode timing models of release 1.2 carry no arcs on the outputs
+  that mode shift excepts, so the chip needs no exception of its own for
+  ``link_data`` and the ring outputs.
+
+On all three databases of run r12, scan shift through all eight chains, a
+capture pulse between a load and an unload of the chains, and the four-state
+reset simulation pass. Release 1.2 runs them with the ECO's own chain file
+(``make scan-sim-1.2``, ``make capture-sim-1.2`` and ``make reset-x-1.2``).
+Power on the workload is 39.5 mW (run r12), of which 36.1 mW are in the
+thirteen SRAMs (run r07, release 1.0). What stays open in release 1.2 is
+listed in the README, section What is open.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The chip takes four copies of release 1.2. The integration notes give the
+abstract, the supply mesh and bumps, the clock balance that the chip's tree
+must give, the link phase, resets, the ring chain and its loading order with
+the setting of the crossing offset, scan with its test-mode timing, and
+power.
+
+The views of release 1.2 are committed in ``views/1.2/``, and the whole
+sign-off run of its configuration (``signoff/tpg_quadrant_1_2.toml``) holds
+them equal to the ones just built (sign-off rebuilt check). ``views/1.1/``
+and ``views/`` keep the views of releases 1.1 and 1.0 under the
+configurations of those releases.
+
+=============================  ==============================================  ======================================
+view                           file                                            make target
+=============================  ==============================================  ======================================
+abstract                       ``views/1.2/tpg_quadrant.lef``                  ``make views-1.2``
+timing model at SS             ``views/1.2/tpg_quadrant_ss.lib``               ``make views-1.2``
+timing model at FF             ``views/1.2/tpg_quadrant_ff.lib``               ``make views-1.2``
+test-mode timing model at SS   ``views/1.2/tpg_quadrant_test_ss.lib``          ``make views-1.2``
+test-mode timing model at FF   ``views/1.2/tpg_quadrant_test_ff.lib``          ``make views-1.2``
+pin order                      ``views/1.2/tpg_quadrant.pins``                 ``make views-1.2``
+netlist                        ``build/flow/views_1_2/tpg_quadrant.v``         ``make views-1.2``
+parasitics                     ``build/flow/views_1_2/tpg_quadrant.spef``      ``make views-1.2``
+layout                         ``build/flow/views_1_2/tpg_quadrant.gds``       ``make views-1.2``
+constraints                    ``build/flow/views_1_2/sdc/``                   ``make views-1.2``
+insertion and skew report      ``runs/r11_clock_latency_skew.txt``             ``make clock-report STAGE=function_eco``
+=============================  ==============================================  ======================================
+
+The insertion and skew report of the release run r12 is the same file as
+that of run r11.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 013a737. It adds the capture mode to sign-off and
+closes it by an ECO on the signed-off database of release 1.0.
+
+Its release run r10 is ``make signoff SIGNOFF_FLAGS=--release`` from a
+fresh clone. It gave SIGNOFF PASS for both configurations under the release
+bars, with nothing on the pending list, and every own check passed on both
+databases. The committed views of both releases are those that the run
+rebuilt.
+
+Closed in this release:
+
+- Capture (``scan_mode`` high, ``scan_en`` low) is a sign-off timing mode,
+  with its own constraints (``constraints/capture.sdc``) and the port
+  budgets of the locked limits. Timed on the release 1.0 database, 56 lane
+  input registers missed hold at FF, by up to 19.3 ps (run r09).
+- A scripted ECO stage (``make capture-eco``) puts one delay cell ahead of
+  each of the 63 lane input registers under 5 ps of capture hold, on the
+  final database of release 1.0. It writes its own database, DEF, netlist,
+  parasitics and GDS in ``build/flow/capture_eco``.
+- The sign-off configuration of release 1.1 holds the pins, pin order,
+  outline, clock tree, placement of the start cells and the logic apart from
+  the added buffers unchanged (``[frozen]``). Its goals are capture hold at
+  every corner and at most 63 added cells.
+- The clock, gating and cell reports and the scan shift, capture and reset
+  simulations run on the ECO database too.
+- Test-mode timing models at SS and FF give the chip the ``scan_in`` checks
+  and the ``clk_scan`` to ``scan_out`` arcs, and ``make eco-views-check``
+  holds them to flat timing in mode shift.
+
+Release 1.0 and its configuration (``signoff/tpg_quadrant.toml``) are
+unchanged. ``make signoff`` rebuilds and signs off release 1.0 before the
+ECO, with its record check against ``runs/signoff.csv``.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit a2c95b6. Its release run r08 is ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone. It gave SIGNOFF PASS under the
+release bars, with nothing on the pending list, and every own check passed.
+The committed views are those that the run rebuilt.
+
+Closed in this release:
+
+- The whole flow runs from the sources to SIGNOFF PASS in one command (runs
+  r07 and r08), and the build repeats file for file.
+- The flow times the routed design on sign-off's extraction, and a scripted
+  ECO stage repairs the last hold misses on it. Flow and sign-off read the
+  same hold (run r06).
+- The die area goal of the locked limits is met (32,041.5 of 32,042 um2).
+- Three of the four surviving mutants are caught by new bench vectors.
+- The hand-off views are committed, held equal to the build by sign-off, and
+  their port timing is checked against the flat block (``make
+  views-check``). The integration notes give what the chip needs.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 25f8e97, declared at commit 754c000. The
+outline is fixed from 52% utilization of cells and macros at the synthesis of
+that RTL (5,713.2 um2 of cells and 9,983.0 um2 of SRAMs, run r05) and a 2:1
+west-east aspect ratio, which gives a die of 251.424 x 127.440 um and a core
+of 247.104 x 123.120 um. The north row of SRAMs binds the width, so the
+outline holds 51.6%. Floorplan and clocking, section Outline, derives these
+sizes.
+
+A later RTL change needs a reason from a report, a review or a failing test.
+Release 1.2 changes the RTL only through its patch, and the release sources
+stay at the frozen RTL.
