@@ -179,6 +179,26 @@ module reset_x_tb;
       fail($sformatf("register 0x%02h read status %h value %h, expected %h", address, response[3], value, expected));
   endtask
 
+  // CROSSING OFFSET
+  // Register 0x09 exists from release 1.2 on, and the earlier releases answer it with the error status,
+  // so it is only written and read when the run is given +crossing_offset.
+  localparam logic [31:0] OFFSET_VALUE = 32'h0000_0deb;   // 3563, the last crossing of the orbit
+
+  bit offset_register = $test$plusargs("crossing_offset");
+  int offset_reads = 0;
+
+  task automatic offset_check(input logic [31:0] expected);
+    if (offset_register) begin
+      register_check(8'h09, expected);
+      offset_reads++;
+    end
+  endtask
+
+  task automatic offset_write();
+    if (offset_register)
+      register_write(8'h09, OFFSET_VALUE);
+  endtask
+
   // RESETS
   task automatic core_reset();
     @(posedge clk_core);
@@ -234,23 +254,33 @@ module reset_x_tb;
     // ACCESSES AND RESETS WITH EVERY OUTPUT WATCHED
     phase = "ring accesses";
     register_check(8'h00, 32'h5450_4751);
+    offset_check(32'h0000_0000);
     register_write(8'h02, 32'h0000_0a5a);
     register_check(8'h02, 32'h0000_0a5a);
+    offset_write();
+    offset_check(OFFSET_VALUE);
 
+    // The ring reset clears the offset and the two others keep it.
     phase = "second ring reset";
     ring_reset();
     register_check(8'h02, 32'h0000_0000);
+    offset_check(32'h0000_0000);
+    offset_write();
 
     phase = "second core reset";
     core_reset();
+    offset_check(OFFSET_VALUE);
     register_write(8'h04, 32'h0000_0005);
     register_check(8'h04, 32'h0000_0005);
 
     phase = "second link reset";
     link_reset();
     register_check(8'h03, 32'h0000_0000);
+    offset_check(OFFSET_VALUE);
 
     $display("ring outputs checked at %0d ring edges, link_data at %0d link edges", ring_samples, link_samples);
+    if (offset_register)
+      $display("CROSSING_OFFSET read %0d times, after the ring, core and link resets", offset_reads);
     if (failures == 0) begin
       $display("RESET-X PASS");
     end else begin
