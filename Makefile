@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/tpg_quadrant.toml
 BUILD ?= $(CURDIR)/build/flow
-FLOW = $(MAKE) -C flow -f release_1_2.mk -f views_1_2.mk -f sims_1_2.mk BUILD=$(BUILD)
+FLOW = $(MAKE) -C flow -f release_1_3.mk -f views_1_2.mk -f sims_1_2.mk -f views_1_3.mk -f sims_1_3.mk BUILD=$(BUILD)
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
@@ -158,3 +158,31 @@ clean:
 .PHONY: signoff
 signoff:
 	SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' scripts/signoff_flow.sh
+
+# RELEASE 1.3
+# Spare cells on the release 1.2 database, and the equivalence of its netlist with the patched RTL.
+.PHONY: spare-eco equiv-1.3
+spare-eco equiv-1.3:
+	$(FLOW) $@
+
+# The layout check, views and simulations of release 1.3, as those of release 1.2.
+.PHONY: layout-check-1.3 views-1.3 views-1.3-check scan-sim-1.3 capture-sim-1.3 reset-x-1.3
+layout-check-1.3 views-1.3 views-1.3-check scan-sim-1.3 capture-sim-1.3 reset-x-1.3:
+	$(FLOW) $@
+
+# Picture of the release 1.3 layout with its spare groups marked.
+SPARE_PICTURE ?= runs/r13_spare_groups.png
+SPARE_PICTURE_AREA := 0 0 251.424 127.44
+.PHONY: picture-1.3
+picture-1.3: spare-eco
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/spare_eco/tpg_quadrant.def PICTURE_PNG=$(BUILD)/spare_eco/layout.png \
+		PICTURE_AREA="$(SPARE_PICTURE_AREA)" PICTURE_WIDTH=2000 openroad -no_init -no_splash -exit scripts/picture_eco.tcl
+	python3 scripts/spare_picture.py --picture $(BUILD)/spare_eco/layout.png --area $(SPARE_PICTURE_AREA) \
+		--spares $(BUILD)/spare_eco/spares.csv --out $(SPARE_PICTURE) --width 1000
+
+# The spare groups nearest the registers that a header flag for the crossing number would join.
+.PHONY: spare-case
+spare-case: spare-eco
+	python3 scripts/spare_case.py --def $(BUILD)/spare_eco/tpg_quadrant.def --spares $(BUILD)/spare_eco/spares.csv \
+		--anchor 'offset write=u_config\.crossing_offset\[0\].*' --anchor 'alignment=u_slot_control\.aligned.*' \
+		--anchor 'TWR slot 0=u_slot_control\.twr_first.*' --anchor 'header bit 25=u_framer\.upper_q\[25\].*'

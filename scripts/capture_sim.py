@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import csv
 import json
 import os
 import random
@@ -269,6 +270,8 @@ def main():
     parser.add_argument("--reference", help="capture_state.txt of another run with the same chains and seed")
     parser.add_argument("--corrupt-expected", type=int, default=0, metavar="N", help="flip N expected bits")
     parser.add_argument("--break-chain", action="store_true", help="swap two entries in a copy of the chain file")
+    parser.add_argument("--spares", help="spare list of the netlist, whose flops are on no chain and are left out of the "
+                        "register states")
     parser.add_argument("--deposit", metavar="RUN", help="folder of a run on another netlist with the same register names: "
                         "its state at the capture edge is deposited here instead of a load, and every register's "
                         "capture must equal that run's")
@@ -295,7 +298,8 @@ def main():
     command = os.environ.get("CAPTURE_SIM")
     if not command or "{files}" not in command or "{top}" not in command:
         return finish("CAPTURE_SIM must hold the simulator command with {files} and {top}")
-    inputs = [args.netlist, args.chains, args.models] + ([args.reference] if args.reference else [])
+    inputs = [args.netlist, args.chains, args.models] + ([args.reference] if args.reference else []) \
+        + ([args.spares] if args.spares else [])
     if args.deposit:
         source = os.path.abspath(args.deposit)
         inputs += [os.path.join(source, name) for name in ("registers_loaded.txt", "registers_captured.txt", "srams.txt")]
@@ -332,7 +336,12 @@ def main():
         gates = [name for name, _ in instances(text, r"ICG\w+")]
         memories = [(name,) + memory_size(os.path.join(root, "sim", master + ".sv"))
                     for name, master in instances(text, "|".join(re.escape(macro) for macro in macros))]
-        registers = [name for name, _ in instances(text, r"DFF\w+|SDF\w+")]
+        spares = set()
+        if args.spares:
+            rows = [line for line in open(args.spares) if not line.startswith("#")]
+            spares = {row["instance"] for row in csv.DictReader(rows) if row["master"].startswith(("DFF", "SDF"))}
+            report.append("%d spare flops of %s left out of the register states" % (len(spares), args.spares))
+        registers = [name for name, _ in instances(text, r"DFF\w+|SDF\w+") if name not in spares]
         deposit = None
         if args.deposit:
             deposit = read_run(source)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import json
 import os
 import re
@@ -387,12 +388,32 @@ def check_pins(report, design, geometry, settings):
     report.item("pin sides", not wrong, "; ".join(wrong[:6]) or "lane_* west in lane order, link_* east, the rest north in the opening")
 
 
-def check_scan(report, design, masters, settings):
+def read_spares(path):
+    """Instance and master of each cell of a spare list."""
+    spares = {}
+    with open(path) as handle:
+        rows = [line for line in handle if not line.startswith("#")]
+    for row in csv.DictReader(rows):
+        spares[row["instance"]] = row["master"]
+    return spares
+
+
+def check_spares(report, design, spares):
+    components = design["components"]
+    wrong = [n for n, m in spares.items() if n not in components or components[n]["master"] != m]
+    flops = [n for n, m in spares.items() if m.startswith("SDFH")]
+    report.item("spare list", spares and not wrong, "%d spare cells, %d flops%s" % (
+        len(spares), len(flops), ", %d not in the DEF as listed, first %s" % (len(wrong), wrong[0]) if wrong else ""))
+
+
+def check_scan(report, design, masters, settings, spares):
     components = design["components"]
     nets = design["nets"]
     plain = [n for n, e in components.items() if e["master"].startswith("DFFHQN")]
-    scan = [n for n, e in components.items() if e["master"].startswith("SDFH")]
-    report.item("scan flops", not plain and scan, "%d SDFH, %d DFFHQN left" % (len(scan), len(plain)))
+    # Spare flops stand outside scan on purpose, with every input tied low.
+    scan = [n for n, e in components.items() if e["master"].startswith("SDFH") and n not in spares]
+    report.item("scan flops", not plain and scan, "%d SDFH, %d DFFHQN left, %d spare SDFH left out" % (
+        len(scan), len(plain), sum(1 for m in spares.values() if m.startswith("SDFH"))))
 
     pin_net = defaultdict(dict)
     loads = defaultdict(list)
@@ -527,9 +548,10 @@ def main():
     parser.add_argument("--geometry", default=os.path.join(build, "floorplan", "geometry.json"))
     parser.add_argument("--settings", default=os.path.join(root, "flow", "settings.tcl"))
     parser.add_argument("--platform", default=platform)
+    parser.add_argument("--spares", help="spare list of the database, whose flops stand outside scan")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.geometry, args.settings):
+    for path in (args.def_file, args.geometry, args.settings) + ((args.spares,) if args.spares else ()):
         if not os.path.isfile(path):
             print("FAIL input       %s is missing" % path)
             return 1
@@ -551,7 +573,10 @@ def main():
     check_macros(report, design, geometry, masters)
     check_keepouts(report, design, masters, settings)
     check_pins(report, design, geometry, settings)
-    check_scan(report, design, masters, settings)
+    spares = read_spares(args.spares) if args.spares else {}
+    if args.spares:
+        check_spares(report, design, spares)
+    check_scan(report, design, masters, settings, spares)
     check_layers(report, design, settings)
     print("%s: %d failed" % (os.path.basename(args.def_file), report.failures))
     return 1 if report.failures else 0

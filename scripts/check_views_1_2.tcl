@@ -39,13 +39,15 @@ set required {
 set mode_constraints [dict create func $func_sdc shift $shift_sdc]
 set model_kinds {func "" shift TEST_}
 
+# Release 1.3 takes the same check against its own database.
+set release [expr {[info exists ::env(VIEWS_RELEASE)] ? $::env(VIEWS_RELEASE) : "1.2"}]
 set step [expr {[info exists ::env(VIEWS_1_2_CHECK_STEP)] ? $::env(VIEWS_1_2_CHECK_STEP) : ""}]
 set out [file normalize $::env(VIEWS_1_2_CHECK_DIR)]
 file mkdir $out
 
 proc require {path} {
   if {![file isfile $path]} {
-    error "views 1.2 check: $path is missing"
+    error "views $::release check: $path is missing"
   }
 }
 
@@ -75,13 +77,13 @@ proc cell_libraries {corner} {
     set text [read_text $path]
     set count [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
     if {!$count} {
-      error "views 1.2 check: no clock gate condition found in $path"
+      error "views $::release check: no clock gate condition found in $path"
     }
     set copy $folder/[file tail $path]
     set file [open $copy w]
     puts -nonewline $file $text
     close $file
-    puts "views 1.2 check: $count clock gate conditions left out of $copy"
+    puts "views $::release check: $count clock gate conditions left out of $copy"
     lappend files $copy
   }
   return $files
@@ -130,7 +132,7 @@ proc read_constraints {path} {
     incr written [regexp -all -line {^\s*set_false_path\s} [read_text $file]]
   }
   if {$false_paths != $written} {
-    error "views 1.2 check: $written set_false_path lines in $path and common.sdc, $false_paths seen while reading them"
+    error "views $::release check: $written set_false_path lines in $path and common.sdc, $false_paths seen while reading them"
   }
   set excepted [lsort -unique $excepted]
 }
@@ -154,7 +156,7 @@ proc model_arcs {path} {
 proc group_figures {patterns {shift_command ""}} {
   set ports [get_ports $patterns]
   if {![llength $ports]} {
-    error "views 1.2 check: no port matches $patterns"
+    error "views $::release check: no port matches $patterns"
   }
   set direction [get_property [lindex $ports 0] direction]
   set figures {}
@@ -192,7 +194,7 @@ proc check_port_groups {} {
   }
   foreach port [get_ports *] {
     if {![dict exists $grouped [get_name $port]]} {
-      error "views 1.2 check: port [get_name $port] is in no port group"
+      error "views $::release check: port [get_name $port] is in no port group"
     }
   }
 }
@@ -224,7 +226,7 @@ proc write_figures {path heading {shift_command ""} {arcs ""}} {
       append line " $key $value"
     }
     puts $file $line
-    puts "views 1.2 check: $line"
+    puts "views $::release check: $line"
   }
   close $file
 }
@@ -234,7 +236,7 @@ proc write_figures {path heading {shift_command ""} {arcs ""}} {
 if {$step in {model flat}} {
   set mode $::env(VIEWS_1_2_CHECK_MODE)
   if {![dict exists $mode_constraints $mode]} {
-    error "views 1.2 check: VIEWS_1_2_CHECK_MODE must be func or shift, not '$mode'"
+    error "views $::release check: VIEWS_1_2_CHECK_MODE must be func or shift, not '$mode'"
   }
   set corner $::env(VIEWS_1_2_CHECK_CORNER)
   set tag [dict get $corner_tags $corner]
@@ -256,7 +258,7 @@ if {$step in {model flat}} {
 if {$step eq "model"} {
   read_liberty $model
   if {[llength [get_lib_cells */$top]] != 1} {
-    error "views 1.2 check: $model does not hold exactly one cell $top"
+    error "views $::release check: $model does not hold exactly one cell $top"
   }
 
   set scalars {}
@@ -328,7 +330,7 @@ if {$step eq "model"} {
       set sign [expr {$check eq "setup" ? 1 : -1}]
     }
     if {![dict exists $insertion $clock]} {
-      error "views 1.2 check: the model gives no insertion delay for $clock"
+      error "views $::release check: the model gives no insertion delay for $clock"
     }
     return [expr {$sign * [dict get $insertion $clock $edge]}]
   }
@@ -359,7 +361,7 @@ if {$step eq "flat"} {
 }
 
 if {$step ne "compare"} {
-  error "views 1.2 check: VIEWS_1_2_CHECK_STEP must be model, flat or compare, not '$step'"
+  error "views $::release check: VIEWS_1_2_CHECK_STEP must be model, flat or compare, not '$step'"
 }
 
 # COMPARISON
@@ -379,7 +381,7 @@ foreach mode {func shift} {
         if {![regexp -line "^group $group setup $number hold $number setup_ports (\\d+) hold_ports (\\d+)\
             excepted (\\d+) arcs (\\d+|-) excepted_arcs (\\d+|-)\$" $text \
             -> setup hold setup_ports hold_ports excepted arcs excepted_arcs]} {
-          error "views 1.2 check: no figures of $group in $path"
+          error "views $::release check: no figures of $group in $path"
         }
         dict set figures $mode $tag $group $view [list $setup $hold $setup_ports $hold_ports $excepted $arcs $excepted_arcs]
       }
@@ -446,14 +448,14 @@ foreach mode {func shift} {
   }
 }
 foreach fault $faults {
-  lappend lines "views 1.2 check: FAIL $fault"
+  lappend lines "views $::release check: FAIL $fault"
 }
-set file [open $out/views_1_2_check.rpt w]
+set file [open $out/views_[string map {. _} $::release]_check.rpt w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
 
 if {[llength $faults]} {
-  error "views 1.2 check: [llength $faults] faults, report in $out/views_1_2_check.rpt"
+  error "views $::release check: [llength $faults] faults, report in $out/views_[string map {. _} $::release]_check.rpt"
 }
-puts "views 1.2 check: PASS, report in $out/views_1_2_check.rpt"
+puts "views $::release check: PASS, report in $out/views_[string map {. _} $::release]_check.rpt"
