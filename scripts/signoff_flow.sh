@@ -1,12 +1,13 @@
 #!/bin/bash
-# Rebuilds release 1.0 to GDS, the capture ECO of release 1.1 on it and the functional ECO of release 1.2
-# on that, runs the whole sign-off of each database and the project's own checks on all three.
+# Rebuilds release 1.0 to GDS, the capture ECO of release 1.1 on it, the functional ECO of release 1.2 on
+# that and the spare cells of release 1.3 on that, runs the whole sign-off of each database and the
+# project's own checks on all four.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=${SIGNOFF_RUN_DIR:-build/signoff_run}
-jobs=${SIGNOFF_JOBS:-8}
+jobs=${SIGNOFF_JOBS:-7}
 flags=${SIGNOFF_FLAGS:-}
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.out "$out"/summary.txt "$out"/verdict*.txt
@@ -48,17 +49,31 @@ signoff_run() {
   grep -q "^SIGNOFF PASS" "$out/$name.out"
 }
 
+# Two sign-off runs go side by side, each on half the cores, and the own checks run between them.
+# $1 is the configuration, $2 its folder and $3 the step's name; the process number is left in $started.
+start_signoff() {
+  started=
+  if [ "$built" = 1 ]; then
+    ( step "$3" signoff_run "$1" "$2" "$3" ) &
+    started=$!
+  else
+    step "$3" true
+  fi
+}
+
+finish_signoff() {
+  local pid=$1 name=$2
+  if [ -n "$pid" ]; then
+    wait "$pid"
+    grep -q "^$name *pass " "$out/summary.txt" || failed+=("$name")
+  fi
+}
+
 # RELEASE 1.0
-# The views come before its sign-off run, which holds the committed ones equal to them. That run goes on
-# in the background while the ECO is built and the own checks of the final database run.
+# The views come before its sign-off run, which holds the committed ones equal to them.
 build synth floorplan pdn place cts route eco final gds views
-release_signoff=
-if [ "$built" = 1 ]; then
-  ( step signoff-1.0 signoff_run signoff/tpg_quadrant.toml build/signoff/full signoff-1.0 ) &
-  release_signoff=$!
-else
-  step signoff-1.0 true
-fi
+start_signoff signoff/tpg_quadrant.toml build/signoff/full signoff-1.0
+signoff_1_0=$started
 
 step clock-report make --no-print-directory clock-report STAGE=final
 step gating-report make --no-print-directory gating-report STAGE=final
@@ -66,23 +81,13 @@ step cell-report make --no-print-directory cell-report STAGE=final
 step scan-sim make --no-print-directory scan-sim SCAN_STAGE=final
 step capture-sim make --no-print-directory capture-sim CAPTURE_STAGE=final
 step reset-x make --no-print-directory reset-x
-step views-check make --no-print-directory views-check
 
 # RELEASE 1.1
-# Its sign-off starts once that of release 1.0 has ended, since two at once would share the memory.
 build capture-eco eco-views
-if [ -n "$release_signoff" ]; then
-  wait "$release_signoff"
-  grep -q "^signoff-1.0 *pass " "$out/summary.txt" || failed+=(signoff-1.0)
-fi
-eco_signoff=
-if [ "$built" = 1 ]; then
-  ( step signoff-1.1 signoff_run signoff/tpg_quadrant_eco.toml build/signoff/eco signoff-1.1 ) &
-  eco_signoff=$!
-else
-  step signoff-1.1 true
-fi
+start_signoff signoff/tpg_quadrant_eco.toml build/signoff/eco signoff-1.1
+signoff_1_1=$started
 
+step views-check make --no-print-directory views-check
 step clock-report-eco make --no-print-directory clock-report STAGE=capture_eco
 step gating-report-eco make --no-print-directory gating-report STAGE=capture_eco
 step cell-report-eco make --no-print-directory cell-report STAGE=capture_eco
@@ -103,14 +108,31 @@ step scan-sim-1.2 make --no-print-directory scan-sim-1.2
 step capture-sim-1.2 make --no-print-directory capture-sim-1.2
 step reset-x-1.2 make --no-print-directory reset-x-1.2
 step views-check-1.2 make --no-print-directory views-1.2-check
-if [ -n "$eco_signoff" ]; then
-  wait "$eco_signoff"
-  grep -q "^signoff-1.1 *pass " "$out/summary.txt" || failed+=(signoff-1.1)
-fi
-step signoff-1.2 signoff_run signoff/tpg_quadrant_1_2.toml build/signoff/release_1_2 signoff-1.2
+
+# RELEASE 1.3
+build spare-eco views-1.3
+step equiv-1.3 make --no-print-directory equiv-1.3
+step clock-report-1.3 make --no-print-directory clock-report STAGE=spare_eco
+step gating-report-1.3 make --no-print-directory gating-report STAGE=spare_eco
+step cell-report-1.3 make --no-print-directory cell-report STAGE=spare_eco
+step layout-check-1.3 make --no-print-directory layout-check-1.3
+step scan-sim-1.3 make --no-print-directory scan-sim-1.3
+step capture-sim-1.3 make --no-print-directory capture-sim-1.3
+step reset-x-1.3 make --no-print-directory reset-x-1.3
+step views-check-1.3 make --no-print-directory views-1.3-check
+
+# Releases 1.2 and 1.3 take the places of 1.0 and 1.1 as those end.
+finish_signoff "$signoff_1_0" signoff-1.0
+start_signoff signoff/tpg_quadrant_1_2.toml build/signoff/release_1_2 signoff-1.2
+signoff_1_2=$started
+finish_signoff "$signoff_1_1" signoff-1.1
+start_signoff signoff/tpg_quadrant_1_3.toml build/signoff/release_1_3 signoff-1.3
+signoff_1_3=$started
+finish_signoff "$signoff_1_2" signoff-1.2
+finish_signoff "$signoff_1_3" signoff-1.3
 
 echo
-for name in signoff-1.0 signoff-1.1 signoff-1.2; do
+for name in signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3; do
   if [ -s "$out/verdict_$name.txt" ]; then
     echo "$name:"
     cat "$out/verdict_$name.txt"
