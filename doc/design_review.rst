@@ -13,7 +13,8 @@ The last column names the bench run (``+test=NAME``, vectors in
 run is in the last section. Release 1.1 changes no RTL and adds only delay cells to the
 layout of release 1.0, so the bench runs and mutants cover both releases. Findings E1 to E4 come
 from a review of the release 1.2 change, and their bench runs are those of the patched bench of
-release 1.2 (``eco/release_1_2.patch``).
+release 1.2 (``eco/release_1_2.patch``). The review of the release 1.3 spare cells has a table of its
+own below, since its findings reuse the names S1 to S5.
 
 Findings
 --------
@@ -224,6 +225,69 @@ Findings
        goals from those runs.
      - ``make function-patch`` (25 new and 27 changed registers), sign-off
        frozen and equiv of the release 1.2 configuration
+
+Findings on release 1.3
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The first plan sized the spares for about ten CRC XOR2 beside the
+       framer, but header bits [31:25] of word 0 share frame bits with list
+       entries of words 1 to 12, so the CRC already takes them, and a flag
+       needs one AND-OR term. On its 30 x 24 um grid a point in the middle
+       of a grid cell is 27 um from a group along a route, not 19 um.
+     - The sizing case is taken from the RTL: two flops, about five gates
+       and one AND-OR into the upper field at word 0. Distance is measured
+       along a route, x gap plus y gap, with a pitch of about 20 x 20 um.
+     - ``make spare-eco`` (farthest logic cell from a group, its own limit
+       of 22 um), ``make spare-case`` in run r13
+   * - S2
+     - medium
+     - The lane channels repeat every 47.7 um, so no origin of a 30 um
+       column grid puts a column in both C1 and C2. Points on LUT pairs are
+       dropped, and a cell at (57, 24) is 38 um from any group.
+     - No point is dropped. A point on an SRAM or its halo moves to the
+       nearest free row, and every lane channel holds at least one group.
+     - ``make spare-eco`` (groups per lane channel, fails on an empty
+       channel), picture of the groups in run r13
+   * - S3
+     - medium
+     - A spare flop beside ``config_regs`` is nearest a crossbar leaf. With
+       every lane masked that gate is closed, so a write of
+       ``CROSSING_OFFSET`` would give a flag flop tied to it no edge.
+     - The spare list gives, for each spare flop, the nearest leaf of the
+       ungated clk_core tree and of each gated region within reach. A used
+       flop takes the leaf of the logic it joins. The fallback for a tied
+       clock is the ungated tree.
+     - spare list ``views/1.3/tpg_quadrant_spares.csv`` (run r13). The bench
+       of a later change, with every lane masked, is not yet written.
+   * - S4
+     - medium
+     - The layout check traces the scan enable of every scan flop back to
+       ``scan_en``. A spare flop's SE is driven by a TIELO, so the check
+       fails on every spare flop.
+     - The layout check takes the spare list and leaves its flops out of the
+       scan-enable and chain items.
+     - ``make layout-check-1.3``, seen failing with one spare flop left out
+       of the list (run r13)
+   * - S5
+     - medium
+     - Routing the tie nets before fill and decap go back would let ASAP7
+       decaps, whose M1 obstructions reach their edges, land beside routed
+       wires, and after release 1.3 fill is frozen and cannot be mended.
+     - The order of the release 1.2 stage: fill and decap back and the
+       supplies joined before the tie nets are routed.
+     - sign-off drc, routing and frozen of the release 1.3 configuration
+       (run r13)
 
 Status of the covering runs
 ---------------------------

@@ -260,6 +260,46 @@ The crossbar gate drives 2,620 flops and the map SRAM, the tower gate 1,553, the
 each lane gate 86 flops and its LUT. 884 clk_core flops hang on the ungated trunk: the framer, the
 slot control, the configuration block's state and the synchronizers.
 
+Spare cells
+-----------
+
+Release 1.3 adds groups of spare cells, so that a later logic change can be made in metal and vias
+alone once the chip has frozen the block's base layers. A group stands at each point of a grid over
+the core. For a cell anywhere in a grid cell, the nearest point is at most half a pitch away in x
+and half a pitch in y, so a route of x gap plus y gap from any logic cell to a group is at most
+(pitch_x + pitch_y) / 2. With pitches of about 20 um that is about 20 um::
+
+    columns = round(247.104 / 20) = 12, pitch_x = 20.592 um
+    rows    = round(123.120 / 20) = 6,  pitch_y = 20.520 um
+    groups  = 12 x 6 = 72, bound (20.592 + 20.520) / 2 = 20.56 um
+
+A point that falls on an SRAM or its halo is moved straight out of the SRAM to the nearest free row,
+1 um beyond the halo, and none is dropped. That moves 20 of the 72 points, most of them into the lane
+channels beside the LUT pairs, so every one of the seven lane channels holds two to five groups. A
+grid over the free area alone would need about 50 groups, but it would leave the channels and the
+rows along the SRAM edges without one.
+
+Each group holds 16 LVT cells in strengths that the design already uses: two INVx2, one BUFx4, two
+NAND2x1, two NOR2x1, one AND2x2, three XOR2x1, two AO22x1, one OA22x2, one SDFHx1 and the TIELOx1
+that ties every input of the group. Outputs are open. The 72 groups take 1,152 cells and 143.8 um\
+:sup:`2`, 0.47 points of the core. The spare flop has D, SI, SE and its clock pin tied low, so it is
+on no chain and no clock tree, and is no clk_core flop in the gated share.
+
+The router's legalizer takes the partial blockages of the lane channels as hard ones. The spare stage
+lifts them while the groups are legalized and puts them back without the rows that a group took, so
+the channels keep their 70% limit elsewhere and the database stays legal for the router's own checks.
+
+====================================================  ===========================================
+run r13                                               result
+====================================================  ===========================================
+groups, spare cells                                   72, 1,152
+points moved off an SRAM or halo                      20
+farthest logic cell from a group, along a route       20.5 um
+most that legalization moved a spare cell             11.0 um
+groups in the lane channels, south C0 to C3            2, 5, 4, 4
+groups in the lane channels, north C0 to C2            2, 5, 2
+====================================================  ===========================================
+
 Checks
 ------
 
@@ -273,13 +313,16 @@ the targets above, and fails on any miss:
 * no cell inside an SRAM halo, and the channel blockages in place,
 * pin sides, layers and lane order,
 * no DFFHQN left, SE of every SDFH driven from ``scan_en`` through buffers only, and, once stitched,
-  eight chains from ``scan_in`` to ``scan_out`` that hold every scan flop once,
+  eight chains from ``scan_in`` to ``scan_out`` that hold every scan flop once. The flops of a spare
+  list given with ``--spares`` stand outside these items, and every cell of the list must be in the
+  DEF with its listed master,
 * signal layers up to M7, no signal wire above M7, VDD and VSS straps on M8 and M9, and on M7 only
   minimum-width supply straps.
 
 It passes on run r05. With a LUT turned to R0, ``scan_en`` moved to the south edge and the signal
 layers raised to M8 in a copy of the settings, it failed those three items and no other, and it fails
-on a copy of the grid with one M7 strap widened to 160 nm.
+on a copy of the grid with one M7 strap widened to 160 nm. On the release 1.3 DEF, a copy of the spare
+list without the flop of group 5 failed the scan-enable and chain items and no other (run r13).
 
 Not yet run
 -----------

@@ -405,6 +405,38 @@ them. ``scan_en``, ``scan_mode`` and
 the functional inputs have no arcs, since they are constant in shift. Capture has no model, and a
 chip times its capture paths to the port budgets above.
 
+Spare cells
+-----------
+
+From release 1.3 the chip freezes the block's base layers (cells, their places and fill), so a later
+logic change is made in metal and vias alone, with cells that already stand in the layout. Release
+1.3 holds 72 groups of 16 spare cells on a grid of 20.592 x 20.520 um over the core, and every logic
+cell lies within 20.5 um of a group along a route, x gap plus y gap (r13). Each of the seven lane
+channels holds at least two groups. Each group has two INVx2, one BUFx4, two NAND2x1, two NOR2x1, one
+AND2x2, three XOR2x1, two AO22x1, one OA22x2 and one SDFHx1, all LVT, with one TIELOx1 that holds
+every input low. Outputs are open. Instances are named ``spare_G_KIND_N`` (``spare_12_xor2_1``), so
+that a change finds them by query.
+
+``views/1.3/tpg_quadrant_spares.csv`` is the spare list, written by ``make spare-eco`` from the
+database. It gives every spare cell's instance, master, group and place in um, and for each spare
+flop the nearest leaf of the ungated clk_core tree and the nearest leaf of each gated region within
+30 um, as net, driving buffer and route distance. A change that uses a spare cell takes its inputs
+off the group's tie net and joins its output to the new load. Inputs that it does not use stay on the
+tie net.
+
+A spare flop has D, SI, SE and its clock pin tied low, so it loads no tree and is on no chain. A flop
+that a change uses takes the leaf of the logic that it joins, because a gated leaf gets no edge while
+its region is closed. Logic that is clocked on the ungated tree, such as ``config_regs`` and the
+slot control, needs an ungated leaf even where a gated one is nearer. A used spare flop stays outside
+the scan chains unless the change also restitches a chain, and the layout check then still needs it in
+the spare list.
+
+Release 1.3 was sized on the weakness of the crossing number after an alignment (section Loading
+order): a header flag for it, set by a write of ``CROSSING_OFFSET``, cleared at each alignment and
+loaded at the TWR slot-0 edge, takes two flops, about five gates and one AND-OR term into bit 25 of
+the framer's upper field at word 0. Run r13 gives the groups within reach of ``config_regs``, the
+slot control and the framer's upper-field register. The flag is not part of any release.
+
 Power
 -----
 
