@@ -489,6 +489,20 @@ last byte. While the core is in reset, the node answers with the error status
 without a handshake with the core, and the response starts within 16 ring
 cycles.
 
+The edge at which the core completes a register write follows from the last
+byte of its packet. Let r be the clk_ring edge that takes the last byte of the
+request from ``ring_in_data``. The node raises its request to the core at ring
+edge r + 2, and clk_core takes it through a two-flop synchronizer. A write to
+``CONTROL``, ``LANE_MASK`` or ``CROSSING_OFFSET`` completes at the fourth
+clk_core edge after ring edge r + 2, or at the fifth when the first of them
+comes too close to r + 2 for the synchronizer to take the new level. It
+therefore completes later than 2 T_ring + 3 T_core and no later than
+2 T_ring + 5 T_core after edge r, where T_ring and T_core are the clock
+periods. A write to a window, threshold, ``FRACTIONS`` or ``ET_SHIFT``
+completes one core edge later. Section Configuration changes counts from
+these completion edges. In mode ``capture`` both sides run on clk_scan, and the
+two kinds of write complete at clk_scan edges r + 6 and r + 7.
+
 Scan
 ----
 

@@ -861,6 +861,32 @@ def case_reset_ring():
     run.silent(tm.register_read(tm.REG_ID) + [0x00])
     run.read_register(tm.REG_LANE_MASK)
     run.status_read(issue + 60)
+
+    # response cut by a ring reset
+    # The response waits behind a forwarded packet and starts one cycle after its last byte, in the
+    # cycle in which the reset line pulls rst_ring_n low. The node is cleared at the third ring edge
+    # after that, so three response bytes leave and ring_out_valid is low in the next cycle.
+    issue = int(run.ring_time) + 8
+    run.wait_until(issue)
+    request = tm.register_read(tm.REG_ID)
+    passing = tm.map_write(12, rng.getrandbits(256), hop=2)
+    reply, _ = run.target.access(request)
+    for byte in request:
+        run.ring_line(KIND_BYTE, 0, byte)
+    run.ring_idle(1)
+    for byte in passing:
+        run.ring_line(KIND_BYTE, 0, byte)
+    for byte in tm.forwarded(passing):
+        run.ring_line(KIND_FORWARD, 0, byte)
+    run.ring_time += (len(request) + len(passing) + 3) * run.ratio
+    run.ring_reset(4)
+    run.events.append(tm.Event(int(run.ring_time), "ring_reset"))
+    for byte in reply[:tm.CLEAR_EDGE]:
+        run.ring_line(KIND_RESPONSE, 0, byte)
+    run.ring_idle(RING_GAP)
+    run.ring_time += tm.CLEAR_EDGE * run.ratio
+    run.ring_idle(tm.WORK_EDGE + 2)
+    run.read_register(tm.REG_ID)
     return run
 
 
@@ -897,6 +923,71 @@ def random_case(name, seed, link_phase, segments, crossings):
         c0s = run.traffic(first, pattern)
         run.idle(c0s[-1] + 60 - len(run.pins))
     return run
+
+
+# ET SATURATION
+SATURATION_SLOTS = (5, 14, 23)
+SATURATION_CURVES = ((0, 0xFFFF, 100, 1 << 10), (1 << 11, 1 << 12, 1 << 13, 1 << 14), (1 << 15, 1, 2, 4))
+
+
+def saturation_energies(bit):
+    """Current and previous lane energies of a tower whose total is 2 ** bit + 100."""
+    previous = [0] * 4
+    if bit <= 15:
+        current = [1 << bit, 100, 0, 0]
+    elif bit == 16:
+        current = [0xFFFF, 100, 1, 0]
+    elif bit == 17:
+        current = [0xFFFF, 0xFFFF, 100, 2]
+    else:
+        current = [0xFFFF] * 4
+        previous = [100, 4, 0, 0]
+    return current, previous
+
+
+def saturation_segment(run):
+    """Towers whose total has a single bit from 10 to 18 above the ten ET bits, with ET_SHIFT 0."""
+    rng = run.rng
+    fall = len(run.pins) + 5
+    run.core_reset(fall, 20)
+    run.idle(30)
+    run.hold()
+    run.wait_until(fall + 30)
+    run.setup_write(tm.REG_LANE_MASK, 0)
+    run.setup_write(tm.REG_CONTROL, 0)
+    run.setup_write(tm.REG_ET_SHIFT, 0)
+    codes = []
+    for lane in range(tm.LANES):
+        picked = rng.sample([c for c in range(256) if c not in run.codes[lane]], len(SATURATION_CURVES))
+        for code, curves in zip(picked, SATURATION_CURVES):
+            run.setup_lut(lane, code, sum(value << (16 * c) for c, value in enumerate(curves)))
+        codes.append(picked)
+
+    # tower k takes the current and the previous words of lanes 4k to 4k + 3
+    selects = []
+    for k in range(tm.TOWERS_PER_CYCLE):
+        selects += [4 * k + d for d in range(4)] + [tm.LANES + 4 * k + d for d in range(4)]
+    for slot in SATURATION_SLOTS:
+        run.setup_map(slot, tm.make_map_word(selects, [rng.randrange(8) for _ in range(3)], [1, 1, 1],
+                                             rng.getrandbits(124)))
+    run.sync()
+
+    # every tower k meets every bit in the three data crossings
+    first = grid_marker(run, len(run.pins) + 16)
+    c0s = run.traffic(first, [ALL] * 5)
+    energies = {value: (index, capacitor) for index, curves in enumerate(SATURATION_CURVES)
+                for capacitor, value in enumerate(curves)}
+    for crossing in range(3):
+        for order, slot in enumerate(SATURATION_SLOTS):
+            for k in range(tm.TOWERS_PER_CYCLE):
+                current, previous = saturation_energies(10 + (k + 3 * crossing + order) % 9)
+                for d in range(4):
+                    lane = 4 * k + d
+                    for cycle, energy in ((c0s[1 + crossing] + slot, current[d]),
+                                          (c0s[1 + crossing] + slot - 1, previous[d])):
+                        index, capacitor = energies[energy]
+                        run.set_reading(cycle, lane, tm.make_reading(codes[lane][index], rng.randrange(64), capacitor))
+    run.idle(c0s[-1] + 60 - len(run.pins))
 
 
 def case_scan_mode():
@@ -941,7 +1032,9 @@ def case_scan_mode():
 
 
 def case_random_1():
-    return random_case("random_1", 1111, 0, 2, 80)
+    run = random_case("random_1", 1111, 0, 2, 80)
+    saturation_segment(run)
+    return run
 
 
 def case_random_2():
