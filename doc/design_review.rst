@@ -329,4 +329,13 @@ routed timing (R12), release 1.2   setup +44.0 ps at SS, hold +3.2 ps at FF    a
 release 1.2 (release run)          SIGNOFF PASS of the three configurations    839b281
                                    under the release bars, every own check
                                    passed, figures as in r11 (r12)
+spare grid of release 1.3 (S1,     72 groups, farthest logic cell 20.5 um      f7d16a4
+S2)                                from a group, 2 to 5 groups in each lane
+                                   channel (r13)
+spare list of release 1.3 (S3)     ungated leaf for each of the 72 spare       f7d16a4
+                                   flops, gated leaves within 30 um for 57
+                                   (r13)
+layout check of release 1.3 (S4)   0 failed with the spare list, 2 failed      f7d16a4
+                                   with one spare flop left out of it (r13)
+sign-off of release 1.3 (S5)       drc, routing, frozen and goals pass (r13)   f7d16a4
 =================================  ==========================================  ========

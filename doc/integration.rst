@@ -12,42 +12,46 @@ fresh clone at commit 8945483, from synthesis to GDS, and then ran the whole sig
 project's own checks on the final database, ``make views`` and ``make views-check`` included. Every
 step passed, and the sign-off verdict was SIGNOFF PASS.
 
-The chip takes release 1.2. Release 1.1 is the final database of release 1.0 with 63 delay cells added
+The chip takes release 1.3. Release 1.1 is the final database of release 1.0 with 63 delay cells added
 ahead of lane input registers for hold in mode capture (``make capture-eco``). Release 1.2 is the
 release 1.1 database with a functional ECO that makes the header's crossing number the bunch-crossing
 ID (``make function-eco``): 512 cells added and 242 removed between the north opening and the map SRAM,
-with the pins, outline, clock tree and every other cell of release 1.1. The figures of r07 hold for it
-unless r09 or r11 is named. "r09" is run r09, in which ``make signoff`` from a fresh clone at commit
+with the pins, outline, clock tree and every other cell of release 1.1. Release 1.3 is the release
+1.2 database with 72 groups of spare cells (``make spare-eco``), tied low and with open outputs, and
+nothing else changed. The figures of r07 hold for it unless r09, r11 or r13 is named. "r09" is run r09, in which ``make signoff`` from a fresh clone at commit
 3231a26 rebuilt release 1.0 and the capture ECO, ran the whole sign-off of both and the own checks on
 both databases, ``make eco-views`` and ``make eco-views-check`` included. "r11" is run r11, in which
 ``make signoff`` from a fresh clone at commit a646713 rebuilt the three releases and ran the three
 sign-off configurations and the own checks on the three databases, ``make views-1.2`` and ``make
-views-1.2-check`` included.
+views-1.2-check`` included. "r13" is run r13, in which ``make signoff`` from a fresh clone at commit
+f7d16a4 did the same for the four releases, ``make views-1.3`` and ``make views-1.3-check`` included.
 
 Hand-off views
 --------------
 
-``make views-1.2`` writes the views of release 1.2 from the ECO database. The abstract, the four
-timing models and the pin order file are committed under ``views/1.2/``, and the rebuilt check of
-the release 1.2 configuration holds them equal to a fresh build. The netlist, parasitics, layout and
-constraints are copies that the same command leaves in ``build/flow/views_1_2/``. The abstract and the
-pin order file are those of release 1.0 below their first line. ``views/1.1/`` keeps the views of
+``make views-1.3`` writes the views of release 1.3 from its database, with the scripts of release
+1.2. The abstract, the four timing models, the pin order file and the spare list are committed under
+``views/1.3/``, and the rebuilt check of the release 1.3 configuration holds them equal to a fresh
+build. The netlist, parasitics, layout and constraints are copies that the same command leaves in
+``build/flow/views_1_3/``. The abstract and the pin order file are those of release 1.0 below their
+first line. ``views/1.2/`` keeps the views of release 1.2 (``make views-1.2``), ``views/1.1/`` those of
 release 1.1 (``make eco-views``) and ``views/`` those of release 1.0 (``make views``), with the same
-files.
+files but the spare list.
 
 ==========================================  ==============================================
 file                                        contents
 ==========================================  ==============================================
-``views/1.2/tpg_quadrant.lef``              abstract
-``views/1.2/tpg_quadrant_ss.lib``           timing model of mode func, SS
-``views/1.2/tpg_quadrant_ff.lib``           timing model of mode func, FF
-``views/1.2/tpg_quadrant_test_ss.lib``      timing model of mode shift, SS
-``views/1.2/tpg_quadrant_test_ff.lib``      timing model of mode shift, FF
-``views/1.2/tpg_quadrant.pins``             pin order
-``build/flow/views_1_2/tpg_quadrant.v``     final netlist
-``build/flow/views_1_2/tpg_quadrant.spef``  final parasitics, the file that sign-off times
-``build/flow/views_1_2/tpg_quadrant.gds``   merged layout
-``build/flow/views_1_2/sdc/``               constraints of modes func, shift and capture
+``views/1.3/tpg_quadrant.lef``              abstract
+``views/1.3/tpg_quadrant_ss.lib``           timing model of mode func, SS
+``views/1.3/tpg_quadrant_ff.lib``           timing model of mode func, FF
+``views/1.3/tpg_quadrant_test_ss.lib``      timing model of mode shift, SS
+``views/1.3/tpg_quadrant_test_ff.lib``      timing model of mode shift, FF
+``views/1.3/tpg_quadrant.pins``             pin order
+``views/1.3/tpg_quadrant_spares.csv``       spare list (section Spare cells)
+``build/flow/views_1_3/tpg_quadrant.v``     final netlist
+``build/flow/views_1_3/tpg_quadrant.spef``  final parasitics, the file that sign-off times
+``build/flow/views_1_3/tpg_quadrant.gds``   merged layout
+``build/flow/views_1_3/sdc/``               constraints of modes func, shift and capture
 ==========================================  ==============================================
 
 Abstract
@@ -571,3 +575,7 @@ scan_outputs (shift)   5684.8 / 5673.3  117.5 / 117.9  5833.9 / 5819.1  55.8 / 5
 =====================  ===============  =============  ===============  =============
 
 The largest difference is 16.8 ps, lane input setup at FF in mode func.
+
+``make views-1.3-check`` holds the views of release 1.3 to the flat release 1.3 database in the same
+way. Its figures equal those of release 1.2 above within 0.2 ps, and the largest difference is 17.0 ps,
+lane input setup at FF in mode func (r13).

@@ -11,6 +11,52 @@ rows in ``runs/signoff.csv``.
 A figure in the section of a release is from its release run unless another
 run is named.
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to the release 1.2 database and changes
+nothing else: no RTL, vector, pin or timing change. From this release the
+chip freezes the block's base layers (cells, their places and fill), so a
+later logic change is made in metal and vias alone, with cells that already
+stand in the layout. The spare ECO is a scripted stage on the release 1.2
+database with its sign-off parasitics (``make spare-eco``), and its own
+sign-off configuration is ``signoff/tpg_quadrant_1_3.toml``. The sources,
+scripts, constraints and configurations of releases 1.0 to 1.2 are
+unchanged, and so are their record rows.
+
+Run r13, ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at
+commit f7d16a4, rebuilt the four releases, ran the four sign-off
+configurations and every own check on the four databases, and wrote the
+record rows of release 1.3 (``runs/r13_spare_eco.rst``).
+
+Closed in this release:
+
+- 72 groups of 16 spare cells on a grid of 12 columns and 6 rows over the
+  core, with every logic cell within 20.5 um of a group along a route and
+  every lane channel holding at least two groups (doc/floorplan.rst,
+  section Spare cells). Each group's inputs are tied low by its own TIELO,
+  and its outputs are open. The tie nets are routed only after fill and
+  decap are back and the supplies are joined.
+- The spare list ``views/1.3/tpg_quadrant_spares.csv`` gives every spare
+  cell's place and, for each spare flop, the nearest leaves of the ungated
+  and the gated clk_core trees.
+- ``[frozen]`` of release 1.3 keeps pins, pin order, outline, placement,
+  clock tree and logic of the release 1.2 DEF, with ``spare_*`` excepted,
+  and the goals allow 1,152 cells added and none removed, resized or moved.
+- The layout check takes the spare list and leaves its flops out of the
+  scan-enable and chain items. The shift, capture and reset simulations run
+  on the release 1.3 netlist with the chain file of release 1.2.
+- The completion edge of a register write is stated in the specification,
+  from the ring node's synchronizer, and ``offset_edge`` tests both ends.
+- The reset simulation of releases 1.2 and 1.3 reads ``CROSSING_OFFSET``
+  after each reset alone, and the capture simulation runs four seeds that
+  show every regional gate open and closed at the capture pulse.
+- New vectors catch two of the seven survivors of the second mutant draw,
+  and the README gives the reason for four more.
+- The window after an alignment, in which frames carry a crossing number
+  that is not the orbit position, is stated in the specification and the
+  integration notes, and listed as open.
+
 Release 1.2
 -----------
 

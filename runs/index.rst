@@ -152,3 +152,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 6,975
      - ``r12_release.rst``
+   * - r13
+     - f7d16a4
+     - release 1.3, ``make signoff`` with the record written for releases 1.0 to 1.3, fresh clone
+     - 48,082
+     - +44.1
+     - 0
+     - +3.1 (FF, capture)
+     - 0
+     - 0
+     - 7,119
+     - ``r13_spare_eco.rst``

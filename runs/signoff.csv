@@ -29,6 +29,21 @@ tpg_quadrant_1_2,setup_slack_ns,0.044043
 tpg_quadrant_1_2,synth_cells,38401
 tpg_quadrant_1_2,timed_endpoints,49896
 tpg_quadrant_1_2,wire_length_um,451899
+tpg_quadrant_1_3,bench_latency_cycles,15
+tpg_quadrant_1_3,bench_towers_per_crossing,84
+tpg_quadrant_1_3,cell_area_um2,7118.54
+tpg_quadrant_1_3,core_area_um2,30423.4
+tpg_quadrant_1_3,die_area_um2,32041.5
+tpg_quadrant_1_3,excepted_endpoints,1665
+tpg_quadrant_1_3,exceptions,17
+tpg_quadrant_1_3,hold_slack_ns,0.00312
+tpg_quadrant_1_3,max_delays_ns,0.891
+tpg_quadrant_1_3,period_ns,0.891
+tpg_quadrant_1_3,power_mw,39.5299
+tpg_quadrant_1_3,setup_slack_ns,0.044106
+tpg_quadrant_1_3,synth_cells,38401
+tpg_quadrant_1_3,timed_endpoints,49896
+tpg_quadrant_1_3,wire_length_um,452537
 tpg_quadrant_eco,bench_latency_cycles,15
 tpg_quadrant_eco,bench_towers_per_crossing,84
 tpg_quadrant_eco,cell_area_um2,6945.33
