@@ -338,4 +338,7 @@ spare list of release 1.3 (S3)     ungated leaf for each of the 72 spare       f
 layout check of release 1.3 (S4)   0 failed with the spare list, 2 failed      f7d16a4
                                    with one spare flop left out of it (r13)
 sign-off of release 1.3 (S5)       drc, routing, frozen and goals pass (r13)   f7d16a4
+release 1.3 (release run)          SIGNOFF PASS of the four configurations     6c0c3e8
+                                   under the release bars, every own check
+                                   passed, figures as in r13 (r14)
 =================================  ==========================================  ========

@@ -25,6 +25,7 @@ both databases, ``make eco-views`` and ``make eco-views-check`` included. "r11" 
 sign-off configurations and the own checks on the three databases, ``make views-1.2`` and ``make
 views-1.2-check`` included. "r13" is run r13, in which ``make signoff`` from a fresh clone at commit
 f7d16a4 did the same for the four releases, ``make views-1.3`` and ``make views-1.3-check`` included.
+Run r14, the release run at commit 6c0c3e8, gave the same figures.
 
 Hand-off views
 --------------

@@ -14,8 +14,9 @@ run is named.
 Release 1.3
 -----------
 
-Release 1.3 adds spare cells to the release 1.2 database and changes
-nothing else: no RTL, vector, pin or timing change. From this release the
+Release 1.3 is commit 6c0c3e8. It adds spare cells to the release 1.2
+database and changes nothing else: no RTL, vector, pin or timing change.
+From this release the
 chip freezes the block's base layers (cells, their places and fill), so a
 later logic change is made in metal and vias alone, with cells that already
 stand in the layout. The spare ECO is a scripted stage on the release 1.2
@@ -27,7 +28,11 @@ unchanged, and so are their record rows.
 Run r13, ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at
 commit f7d16a4, rebuilt the four releases, ran the four sign-off
 configurations and every own check on the four databases, and wrote the
-record rows of release 1.3 (``runs/r13_spare_eco.rst``).
+record rows of release 1.3 (``runs/r13_spare_eco.rst``) in 78 minutes.
+The release run r14, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh
+clone at commit 6c0c3e8, did the same under the release bars in 83 minutes:
+the four configurations SIGNOFF PASS with nothing open, every record figure
+within its bounds and every own check passed (``runs/r14_release.rst``).
 
 Closed in this release:
 
@@ -56,6 +61,29 @@ Closed in this release:
 - The window after an alignment, in which frames carry a crossing number
   that is not the orbit position, is stated in the specification and the
   integration notes, and listed as open.
+
+Hand-off views of release 1.3, the handed-off database:
+
+=============================  ==============================================  ======================================
+view                           file                                            make target
+=============================  ==============================================  ======================================
+abstract                       ``views/1.3/tpg_quadrant.lef``                  ``make views-1.3``
+timing model at SS             ``views/1.3/tpg_quadrant_ss.lib``               ``make views-1.3``
+timing model at FF             ``views/1.3/tpg_quadrant_ff.lib``               ``make views-1.3``
+test-mode timing model at SS   ``views/1.3/tpg_quadrant_test_ss.lib``          ``make views-1.3``
+test-mode timing model at FF   ``views/1.3/tpg_quadrant_test_ff.lib``          ``make views-1.3``
+pin order                      ``views/1.3/tpg_quadrant.pins``                 ``make views-1.3``
+spare list                     ``views/1.3/tpg_quadrant_spares.csv``           ``make spare-eco``
+netlist                        ``build/flow/views_1_3/tpg_quadrant.v``         ``make views-1.3``
+parasitics                     ``build/flow/views_1_3/tpg_quadrant.spef``      ``make views-1.3``
+layout                         ``build/flow/views_1_3/tpg_quadrant.gds``       ``make views-1.3``
+constraints                    ``build/flow/views_1_3/sdc/``                   ``make views-1.3``
+insertion and skew report      ``runs/r14_clock_latency_skew.txt``             ``make clock-report STAGE=spare_eco``
+=============================  ==============================================  ======================================
+
+The insertion and skew report is that of the release run r14, and r13 wrote
+the same file. Its worst figures equal those of release 1.2, and four
+region rows differ from ``runs/r11_clock_latency_skew.txt`` by 0.1 ps.
 
 Release 1.2
 -----------

@@ -163,3 +163,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 7,119
      - ``r13_spare_eco.rst``
+   * - r14
+     - 6c0c3e8
+     - release 1.3, ``make signoff`` with the release bars for releases 1.0 to 1.3, fresh clone
+     - 48,082
+     - +44.1
+     - 0
+     - +3.1 (FF, capture)
+     - 0
+     - 0
+     - 7,119
+     - ``r14_release.rst``
