@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/tpg_quadrant.toml
 BUILD ?= $(CURDIR)/build/flow
-FLOW = $(MAKE) -C flow -f release_1_3.mk -f views_1_2.mk -f sims_1_2.mk -f views_1_3.mk -f sims_1_3.mk BUILD=$(BUILD)
+FLOW = $(MAKE) -C flow -f release_1_3.mk -f views_1_2.mk -f sims_1_2.mk -f views_1_3.mk -f sims_1_3.mk -f metal_eco.mk BUILD=$(BUILD)
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
@@ -186,3 +186,10 @@ spare-case: spare-eco
 	python3 scripts/spare_case.py --def $(BUILD)/spare_eco/tpg_quadrant.def --spares $(BUILD)/spare_eco/spares.csv \
 		--anchor 'offset write=u_config\.crossing_offset\[0\].*' --anchor 'alignment=u_slot_control\.aligned.*' \
 		--anchor 'TWR slot 0=u_slot_control\.twr_first.*' --anchor 'header bit 25=u_framer\.upper_q\[25\].*'
+
+# RELEASE 1.4
+# The header's parity and crossing-number-set flag from the release 1.3 spares, in metal and vias alone,
+# and the equivalence of its netlist with the patched RTL.
+.PHONY: metal-eco equiv-1.4 layout-check-1.4
+metal-eco equiv-1.4 layout-check-1.4:
+	$(FLOW) $@

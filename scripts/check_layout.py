@@ -389,28 +389,33 @@ def check_pins(report, design, geometry, settings):
 
 
 def read_spares(path):
-    """Instance and master of each cell of a spare list."""
+    """Instance and master of each cell of a spare list, and whether a metal change uses it."""
     spares = {}
+    used = set()
     with open(path) as handle:
         rows = [line for line in handle if not line.startswith("#")]
     for row in csv.DictReader(rows):
         spares[row["instance"]] = row["master"]
-    return spares
+        if row.get("used", "no") == "yes":
+            used.add(row["instance"])
+        elif row.get("used", "no") != "no":
+            raise SystemExit("layout check: unread used column for %s in %s" % (row["instance"], path))
+    return spares, used
 
 
-def check_spares(report, design, spares):
+def check_spares(report, design, spares, used):
     components = design["components"]
     wrong = [n for n, m in spares.items() if n not in components or components[n]["master"] != m]
     flops = [n for n, m in spares.items() if m.startswith("SDFH")]
-    report.item("spare list", spares and not wrong, "%d spare cells, %d flops%s" % (
-        len(spares), len(flops), ", %d not in the DEF as listed, first %s" % (len(wrong), wrong[0]) if wrong else ""))
+    report.item("spare list", spares and not wrong, "%d spare cells, %d flops, %d cells used%s" % (
+        len(spares), len(flops), len(used), ", %d not in the DEF as listed, first %s" % (len(wrong), wrong[0]) if wrong else ""))
 
 
 def check_scan(report, design, masters, settings, spares):
     components = design["components"]
     nets = design["nets"]
     plain = [n for n, e in components.items() if e["master"].startswith("DFFHQN")]
-    # Spare flops stand outside scan on purpose, with every input tied low.
+    # Unused spare flops stand outside scan on purpose, with every input tied low.
     scan = [n for n, e in components.items() if e["master"].startswith("SDFH") and n not in spares]
     report.item("scan flops", not plain and scan, "%d SDFH, %d DFFHQN left, %d spare SDFH left out" % (
         len(scan), len(plain), sum(1 for m in spares.values() if m.startswith("SDFH"))))
@@ -503,9 +508,12 @@ def check_scan(report, design, masters, settings, spares):
             length += 1
             net = pin_net[inst].get("QN")
         lengths.append(length)
-    missing = len(scan) - len(chained)
+    missing = len(set(scan) - chained)
     if missing:
         faults.append("%d scan flops on no chain" % missing)
+    outside = sorted(chained - set(scan))
+    if outside:
+        faults.append("%d flops on a chain that the spare list names as unused, first %s" % (len(outside), outside[0]))
     report.item("chains", not faults, "; ".join(faults[:4]) or "%d chains of %d to %d flops" % (SCAN_CHAINS, min(lengths), max(lengths)))
 
 
@@ -573,10 +581,11 @@ def main():
     check_macros(report, design, geometry, masters)
     check_keepouts(report, design, masters, settings)
     check_pins(report, design, geometry, settings)
-    spares = read_spares(args.spares) if args.spares else {}
+    spares, used = read_spares(args.spares) if args.spares else ({}, set())
     if args.spares:
-        check_spares(report, design, spares)
-    check_scan(report, design, masters, settings, spares)
+        check_spares(report, design, spares, used)
+    unused = {name: master for name, master in spares.items() if name not in used}
+    check_scan(report, design, masters, settings, unused)
     check_layers(report, design, settings)
     print("%s: %d failed" % (os.path.basename(args.def_file), report.failures))
     return 1 if report.failures else 0
