@@ -14,7 +14,10 @@ run is in the last section. Release 1.1 changes no RTL and adds only delay cells
 layout of release 1.0, so the bench runs and mutants cover both releases. Findings E1 to E4 come
 from a review of the release 1.2 change, and their bench runs are those of the patched bench of
 release 1.2 (``eco/release_1_2.patch``). The review of the release 1.3 spare cells has a table of its
-own below, since its findings reuse the names S1 to S5.
+own below, since its findings reuse the names S1 to S5. Findings T1 to T4 come from the review of the
+release 1.4 flag, and their bench runs are those of the bench patched to release 1.4
+(``eco/release_1_4.patch``). The parity of header bit 26 and the bit-12 qualifier are the fix of T1 and
+came after that review.
 
 Findings
 --------
@@ -289,6 +292,65 @@ Findings on release 1.3
      - sign-off drc, routing and frozen of the release 1.3 configuration
        (run r13)
 
+Findings on release 1.4
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - high
+     - A flag set by any accepted offset write: software measures an offset
+       on a frame, a core reset pulses and the block realigns about 50 ns
+       after release, and the ring write completes microseconds later, after
+       the realign. It sets the flag, and every later frame carries the
+       restarted count plus a stale offset with bit 25 set.
+     - Header bit 26 carries the alignment parity, toggled by the first
+       framed crossing of each alignment, cleared by a ring reset and kept
+       over a core reset. A write sets the flag only when its bit 12 equals
+       the parity in force. The hole of two alignments between read and
+       write is stated.
+     - ``flag_alignment`` (stale parity after a core reset leaves the flag
+       clear, the new parity sets it, bit 12 wrong leaves it clear),
+       ``flag_edge``
+   * - T2
+     - medium
+     - The capture simulation pairs registers by instance name, and the used
+       spare flops keep their spare names, so the run fails. Each stitch
+       also shifts later chain positions, and the capture seeds may no longer
+       close the tower gate.
+     - The layout ECO writes a map from each used spare cell to its RTL
+       register, the deposit pairs through it, and the capture seeds are
+       searched again on the release 1.4 chain file.
+     - open: the layout ECO of release 1.4 is not yet made
+   * - T3
+     - low
+     - Clearing the flag while the counter is unaligned marks a good frame
+       as not set: a crossing that started up to 8 cycles before a realign
+       write completes with its old count and offset, but TWR takes its flag
+       after the write and finds it clear.
+     - The flag is cleared at the TWR slot-0 edge of the first framed
+       crossing of the new alignment, so frames already started keep theirs.
+     - ``flag_realign`` (realign completing 0 to 8 cycles after slot 0, and
+       a write at the new first frame's TWR edge)
+   * - T4
+     - low
+     - The texts said that a ring reset acts as a write of 0 to every
+       register. A write of 0 to 0x09 is in range and would set the flag, so
+       a bench written from them expects bit 25 set after a ring reset,
+       where the number is the bare count.
+     - The ring reset's clear is stated as a clear of flag and parity, not a
+       write, in the specification (Configuration changes, Resets) and the
+       interface (Collisions).
+     - ``flag_edge`` (28 ring resets), ``flag_alignment`` (ring reset in
+       traffic on every lane)
+
 Status of the covering runs
 ---------------------------
 
@@ -341,4 +403,9 @@ sign-off of release 1.3 (S5)       drc, routing, frozen and goals pass (r13)   f
 release 1.3 (release run)          SIGNOFF PASS of the four configurations     6c0c3e8
                                    under the release bars, every own check
                                    passed, figures as in r13 (r14)
+bench of release 1.4 (T1, T3, T4)  ``make check-1.4`` on the patched copy:     not yet
+                                   lock, design, bench, coverage and mutants   committed
+                                   pass, 29 of 30 and 20 of 20 mutants caught
+                                   (not yet a recorded run)
+layout of release 1.4 (T2)         not made                                    none
 =================================  ==========================================  ========

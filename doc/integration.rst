@@ -236,13 +236,16 @@ rst_core_n  ``u_reset_core`` (clk_core)             clears the datapath, slot co
                                                     ``link_data`` to zero. Ring accesses to the core
                                                     answer with the error status. The counter aligns
                                                     again after the release and the crossing count
-                                                    restarts from 0. The crossing offset is kept.
+                                                    restarts from 0. The crossing offset is kept, and
+                                                    so are the alignment parity, which the realign
+                                                    toggles, and the flag, which it clears.
 rst_link_n  ``u_reset_link`` (clk_link)             sets ``link_data`` to zero while the core runs
                                                     on. Frames restart whole at the first word 0 after
                                                     the link domain works.
 rst_ring_n  ``u_reset_ring`` (clk_ring) and         clears the ring node and, through the second
             ``u_reset_ring_core`` (clk_core)        synchronizer, every configuration register and a
-                                                    pending SRAM access, the crossing offset included.
+                                                    pending SRAM access, the crossing offset included,
+                                                    and the flag and parity of header bits 25 and 26.
                                                     Frames go on with the cleared settings, and the
                                                     crossing count runs on without a new alignment. A
                                                     packet cut by the reset is dropped.
@@ -255,7 +258,9 @@ can be shared by the four copies. In ``scan_mode`` every synchronizer is held re
 At power-up:
 
 #. Start every functional clock with ``scan_mode`` and ``scan_en`` low.
-#. Hold all three resets low for at least four cycles of their own clock, 80 ns for clk_ring.
+#. Hold all three resets low together for at least four cycles of their own clock, 80 ns for
+   clk_ring. From release 1.4, rst_core_n must be low before rst_ring_n rises, or the alignment
+   parity starts at 0 or 1 ("tpg_quadrant specification", section Resets).
 #. Release them in any order.
 #. Start configuration once rst_core_n and rst_ring_n have been high for five edges of clk_core and
    of clk_ring. The ring node takes a header only after a cycle with ``ring_in_valid`` low.
@@ -300,46 +305,45 @@ crossing, so we mask the lanes before loading and unmask them last:
 #. Write ``LANE_MASK`` with the lanes that carry data. The counter aligns on their markers, and the
    crossing count starts from 0 at the first crossing framed after alignment.
 #. Read ``STATUS``. Bit 0 must be 1 and bit 2 must be 0.
-#. Read ``CROSSING_OFFSET`` (0x09) as the old offset, and the crossing number K of a frame whose
-   orbit position B the chip knows.
-#. Write ``CROSSING_OFFSET`` = (B - K + old offset) mod 3564. From the first frame whose slot 0
-   enters TWR after the write completes, the crossing number is the orbit position. The count runs
-   on, and no realign is needed.
+#. Read ``CROSSING_OFFSET`` (0x09) as the old offset. From one frame whose orbit position B the chip
+   knows, read the crossing number K and the alignment parity P (header bit 26).
+#. Write ``CROSSING_OFFSET`` with bits [11:0] = (B - K + old offset) mod 3564 and bit 12 = P. From
+   the first frame whose slot 0 enters TWR after the write completes, the crossing number is the
+   orbit position. The count runs on, and no realign is needed.
+#. Check header bit 25 in the frames that carry the new number. It is set when the copy was still in
+   the alignment of step 8 as the write completed. If it stays clear, the copy has aligned again in
+   between, and steps 7 to 9 are repeated.
 
-Copies of earlier releases have no offset ("tpg_quadrant specification", section Earlier releases).
+Copies of releases 1.2 and 1.3 ignore bit 12 and send bits 25 and 26 as 0, so steps 7 to 9 set
+their offset and step 10 does not apply. Copies of releases 1.0 and 1.1 have no offset
+("tpg_quadrant specification", section Earlier releases).
 
-Every alignment restarts the crossing count from 0 and keeps ``CROSSING_OFFSET``, so the frames that
-follow carry the new count plus the offset that was set for the alignment before. Their crossing number
-is in general not the orbit position, no header bit marks them, and ``STATUS[0]`` reads 1 while they
-are sent ("tpg_quadrant specification", section Link frame). A copy aligns first at step 6 and
-again after every core reset and every write of ``CONTROL[1]``. After each alignment, and whenever
-``STATUS[0]`` has been seen low, the chip software must:
+Every alignment restarts the crossing count from 0, keeps ``CROSSING_OFFSET`` and toggles the parity,
+so the frames that follow carry the new count plus the offset that was set for the alignment before.
+Their crossing number is in general not the orbit position, and their bit 25 is clear until a write
+with the new parity completes ("tpg_quadrant specification", section Link frame). ``STATUS[0]`` reads 1
+while they are sent. A copy aligns first at step 6 and again after every core reset and every write
+of ``CONTROL[1]``, so after each alignment the chip software measures K, B and P again and writes the
+offset again (steps 8 to 10), even when the old value was right before the alignment. The receiver
+takes the number of a frame as the orbit position only when bit 25 is set.
 
-* wait for ``STATUS[0]`` to read 1 (step 7),
-* measure K and B again and write ``CROSSING_OFFSET`` again (steps 8 and 9), even when the old value
-  was right before the alignment.
+Two alignments between the frame of step 8 and the completion of the write give the same parity
+again, and bit 25 is then set on a stale offset. A core reset realigns by itself about 50 ns after its
+release, while a ring write takes microseconds, so software that has reset a core, or seen
+``STATUS[0]`` low, between step 8 and the response of step 9 repeats steps 7 to 10.
 
-Until then the frames of that copy carry an unaligned number. The chip must treat every frame of
-the copy as unaligned from the moment alignment is dropped (rst_core_n falls, or the ``CONTROL[1]``
-write is sent) until the response to the offset write of step 9 has arrived. At the pins of the copy
-the last unaligned frame is the last one whose slot 0 enters TWR at or before the core edge that loads
-the write. Word 0 of a frame leaves three core cycles after its slot 0 enters TWR (four in the other
-link phase), while the ring node starts the response only after the core's acknowledgement has
-crossed into clk_ring and been withdrawn, several ring cycles after that edge. Every frame whose word
-0 leaves the copy after the first byte of the response is on its ``ring_out`` therefore carries the
-new number. This margin is read from the RTL and was not simulated.
-
-A ring reset does not realign, but it clears the offset while the count runs on, so the number is the
-bare count until step 9 is repeated.
+A ring reset does not realign, but it clears offset, flag and parity while the count runs on, so the
+number is the bare count with bits 25 and 26 clear until steps 8 to 10 are repeated. The parity read
+in step 8 is then 0.
 
 The copies are loaded one after the other. In running operation a new map goes into the page not in
 use and takes effect with a write of ``CONTROL[0]``, taken with the marker that opens a crossing. Map
 and LUT writes still wait for crossings without data on their SRAM, or a LUT can be rewritten after
 its lane is masked. Thresholds, fractions, windows and the crossing offset can be written at any
 time and apply to whole crossings in each stage. rst_core_n keeps the registers and the SRAM
-contents, so only steps 7 to 9 are repeated after it. rst_ring_n clears the registers, the crossing
-offset included, but leaves the SRAM contents and the alignment, so after a ring reset steps 4 and 6
-to 9 are repeated.
+contents, so only steps 7 to 10 are repeated after it. rst_ring_n clears the registers, the
+crossing offset included, but leaves the SRAM contents and the alignment, so after a ring reset steps
+4 and 6 to 10 are repeated.
 
 Scan
 ----
@@ -440,7 +444,10 @@ Release 1.3 was sized on the weakness of the crossing number after an alignment 
 order): a header flag for it, set by a write of ``CROSSING_OFFSET``, cleared at each alignment and
 loaded at the TWR slot-0 edge, takes two flops, about five gates and one AND-OR term into bit 25 of
 the framer's upper field at word 0. Run r13 gives the groups within reach of ``config_regs``, the
-slot control and the framer's upper-field register. The flag is not part of any release.
+slot control and the framer's upper-field register. Release 1.4 makes that change with the alignment
+parity of bit 26 added, three flops and about fifteen gates taken from the spare groups. Its sources
+are patched and tested (``make check-1.4``), but the metal-only layout change is not made yet, so
+the chip still takes release 1.3, whose frames carry neither bit.
 
 Power
 -----

@@ -2,7 +2,7 @@ tpg_quadrant interface
 ======================
 
 This is what is seen at the ports and through the configuration ring of
-release 1.2. The function behind it is in "tpg_quadrant specification".
+release 1.4. The function behind it is in "tpg_quadrant specification".
 
 Ports
 -----
@@ -75,11 +75,12 @@ Registers
 ---------
 
 32-bit registers, reached by register write and read packets. Unused bits read
-0 and ignore writes. After ``rst_ring_n`` every register is 0. An address not
-in this table gives the error status, and so does a write of
-``CROSSING_OFFSET`` whose data bits [11:0] are over 3563. Such a write leaves
-the register unchanged, and bits [31:12] play no part in the check (a write of
-0x00001005 writes 5).
+0 and ignore writes. After ``rst_ring_n`` every register is 0, and so are the
+flag and the parity of header bits 25 and 26. An address not in this table
+gives the error status, and so does a write of ``CROSSING_OFFSET`` whose data
+bits [11:0] are over 3563. Such a write leaves the register and the flag
+unchanged, and bits [31:12] play no part in the check (a write of 0x00001005
+writes 5, with bit 12 at 1).
 
 =======  ===============  ======  ============================================================
 address  name             access  fields
@@ -97,7 +98,9 @@ address  name             access  fields
 0x07     THR_DELAYED      RW      [18:0] delayed energy threshold of fg[4]
 0x08     FRACTIONS        RW      [7:0] F_DEEP; [15:8] F_LOW; [23:16] F_DELAYED (units of 1/256)
 0x09     CROSSING_OFFSET  RW      [11:0] added to the crossing count, modulo 3564, to form the
-                                  crossing number (0 to 3563)
+                                  crossing number (0 to 3563); [12] write only, the alignment
+                                  parity of the frame on which the offset was measured; [31:12]
+                                  read 0
 0x10+l   WINDOW_l         RW      [5:0] prompt_lo; [13:8] prompt_hi; [21:16] delayed_lo;
                                   [29:24] delayed_hi (lane l = 0 to 11)
 0x20+k   READBACK_k       RO      data of the last SRAM read, bits [32k+31:32k] (k = 0 to 7);
@@ -109,6 +112,10 @@ each stage when slot 0 of a crossing reaches the stage that reads them, at the
 edges given in "tpg_quadrant specification", section Configuration changes. A
 write that completes at that edge or later applies from the next crossing.
 ``CROSSING_OFFSET`` is read by the TWR stage, which forms the crossing number.
+Every accepted write of it applies bits [11:0]. It also sets the flag of
+header bit 25 when its bit 12 equals the alignment parity in force, the value
+that header bit 26 of the current frames carries ("tpg_quadrant
+specification", section Link frame).
 The windows are held in the lanes and the thresholds, fractions and ET shift
 in the tower builder, and a write to one of them completes one core edge later
 than a write to ``CONTROL``, ``LANE_MASK`` or ``CROSSING_OFFSET``. The sticky
@@ -145,10 +152,20 @@ Where two requests meet on one address or resource, the outcome is:
 | shift or offset write during a crossing          | reaches that stage after the write completes; no crossing sees |
 |                                                  | two values of one setting                                      |
 +--------------------------------------------------+----------------------------------------------------------------+
-| offset write completing at the edge that brings  | frame N carries the old offset, which TWR takes at that edge;  |
-| slot 0 of crossing N into TWR (start of c0 + 11) | the new offset applies from frame N+1                          |
+| offset write completing at the edge that brings  | frame N carries the old offset and flag, which TWR takes at    |
+| slot 0 of crossing N into TWR (start of c0 + 11) | that edge; the new offset and flag apply from frame N+1        |
 +--------------------------------------------------+----------------------------------------------------------------+
-| offset write with data bits [11:0] over 3563     | refused with status error; the register is unchanged           |
+| offset write completing at that edge of the      | the frame carries the old offset and flag 0; the new offset    |
+| first framed crossing of an alignment            | applies from the next frame, and the flag stays clear          |
++--------------------------------------------------+----------------------------------------------------------------+
+| offset write whose bit 12 differs from the       | the offset applies as for any write; the flag is unchanged     |
+| alignment parity in force                        |                                                                |
++--------------------------------------------------+----------------------------------------------------------------+
+| offset write with data bits [11:0] over 3563     | refused with status error; the register and the flag are       |
+|                                                  | unchanged                                                      |
++--------------------------------------------------+----------------------------------------------------------------+
+| realign write (``CONTROL[1]``) loaded at the     | frame N is sent with its number, flag and parity; the first    |
+| edge that starts c0 of crossing N or later       | frame of the new alignment has flag 0 and the other parity     |
 +--------------------------------------------------+----------------------------------------------------------------+
 | write of ``CONTROL[2]`` with a new error         | the new error stays set                                        |
 +--------------------------------------------------+----------------------------------------------------------------+
@@ -161,9 +178,11 @@ Where two requests meet on one address or resource, the outcome is:
 |                                                  | reaches the stage that reads it                                |
 +--------------------------------------------------+----------------------------------------------------------------+
 | rst_core_n alone in mid-traffic                  | frames stop (``link_data`` zero from the next link edge after  |
-|                                                  | the core is cleared); configuration and SRAMs kept; ring       |
-|                                                  | accesses to the core answer error; after release the counter   |
-|                                                  | aligns again and the crossing count restarts from 0            |
+|                                                  | the core is cleared); configuration, flag, parity and SRAMs    |
+|                                                  | kept; ring accesses to the core answer error; after release    |
+|                                                  | the counter aligns again, and its first framed crossing        |
+|                                                  | restarts the count from 0, toggles the parity and clears the   |
+|                                                  | flag                                                           |
 +--------------------------------------------------+----------------------------------------------------------------+
 | lane input in the first cycle after rst_core_n   | ignored until the fifth core edge after the rise, then taken   |
 | rises                                            | as the first cycle of the alignment search                     |
@@ -172,9 +191,14 @@ Where two requests meet on one address or resource, the outcome is:
 |                                                  | the first word 0 after the link domain works                   |
 +--------------------------------------------------+----------------------------------------------------------------+
 | rst_ring_n alone in mid-traffic                  | packet in flight discarded; configuration cleared, which takes |
-|                                                  | effect like a write of 0 to every register; a pending SRAM     |
+|                                                  | effect like a write of 0 to every register; flag and parity    |
+|                                                  | cleared, not written, so the flag is not set; a pending SRAM   |
 |                                                  | access dropped with nothing written; frames continue, and the  |
-|                                                  | crossing count runs on with the offset at 0                    |
+|                                                  | crossing count runs on with the offset at 0 and bits 25 and 26 |
+|                                                  | clear                                                          |
++--------------------------------------------------+----------------------------------------------------------------+
+| ring reset clear at the edge that starts c0 + 11 | frame N carries its old number and flag with bit 26 clear; in  |
+| of crossing N                                    | the other link phase a clear one edge later does the same      |
 +--------------------------------------------------+----------------------------------------------------------------+
 | ring packet starting in the first cycle after    | discarded whole, since no low cycle came after the release;    |
 | rst_ring_n rises                                 | the next packet after a low cycle is taken                     |

@@ -174,7 +174,9 @@ bits       field
 [22]       map page used by crossing N
 [23]       link phase error (sticky, ``STATUS[2]``)
 [24]       any lane alignment error (OR of ``STATUS[27:16]``)
-[31:25]    zero
+[25]       crossing number set
+[26]       alignment parity
+[31:27]    zero
 =========  ============================================================
 
 The crossing number counts the 3,564 crossings of the LHC orbit. The crossing
@@ -190,16 +192,51 @@ Configuration changes). With the offset at 0 the number is the count itself.
 
 Every alignment restarts the count from 0 and keeps ``CROSSING_OFFSET`` (see
 Alignment), so the offset in the register still belongs to the previous
-alignment. From the first frame after the alignment, whose number TWR takes
-at the edge that starts c0 + 11 of its crossing, the crossing number is
-therefore in general not the orbit position. It stays so up to the last frame
-whose slot 0 enters TWR at or before the edge at which the core loads the
-first write of ``CROSSING_OFFSET`` after the alignment, and the next frame
-carries the number of the new offset. No header bit marks the frames in
-between, and ``STATUS[0]`` reads 1 throughout. A ring reset clears the offset
-while the count runs on, so the number is the bare count from the first
-frame whose slot 0 enters TWR after the clear until the offset is written
-again.
+alignment, and the crossing number is in general not the orbit position until
+software writes the offset again. Header bits 25 and 26 mark those frames:
+
+- Bit 26 is the alignment parity. It is held per crossing at TWR and toggles
+  at the edge at which TWR takes slot 0 of the first framed crossing of each
+  alignment, the crossing whose count is 0. Every frame therefore carries the
+  parity of the alignment that counted it, including frames that had started
+  before a realign. A ring reset clears the parity. A core reset keeps it, so
+  the realign after a core reset changes it.
+- Bit 25 is the flag "crossing number set". TWR takes it at the edge at which
+  it takes the number (the edge that starts c0 + 11), so the flag and the
+  number of a frame always belong together. The flag register behind it is set
+  by an accepted write of ``CROSSING_OFFSET`` whose bit 12 equals the parity
+  in force at TWR when the core loads the write.
+- The flag register is cleared at the TWR slot-0 edge of the first framed
+  crossing of each alignment, and by a ring reset. That crossing always
+  carries flag 0, and a write loaded at that same edge leaves the flag clear.
+- A refused write (status error), a write whose bit 12 differs from the
+  parity and a read leave the flag as it is. A core reset also leaves it,
+  until the realign that follows clears it, and no frame is sent in between.
+
+So from the first frame after an alignment, the frames have bit 25 clear up to
+the last one whose slot 0 enters TWR at or before the edge that loads the first
+write of ``CROSSING_OFFSET`` with the new parity in bit 12. The next frame
+carries the number of the new offset with bit 25 set. A write with the other
+parity sets the offset all the same and leaves bit 25 clear. ``STATUS[0]``
+reads 1 throughout. A ring reset clears offset, flag and parity while the count
+runs on, so from the first frame whose slot 0 enters TWR after the clear the
+number is the bare count with both bits clear, until the offset is written
+again with bit 12 at 0.
+
+The parity tells one alignment from the next and no more. When two alignments
+fall between the frame on which software measured the offset and the load of
+its write, the parity is the same again, and the flag is set on a stale
+offset. Software that writes bit 12 as 0, as the release 1.2 procedure does,
+still sets the offset, and sets the flag only while the parity is 0.
+
+Flag and number are registers loaded at the TWR slot-0 edge, but the framer
+reads bit 26 straight from the parity register when it forms word 0, in
+cycle c0 + 11 in the specified link phase and in cycle c0 + 12 in the other.
+A ring reset whose clear lands at the edge that starts c0 + 11 therefore gives
+frame N its old number and flag with bit 26 clear, and in the other phase a
+clear at the edge that starts c0 + 12 does the same. A clear at the edge that
+starts c0 + 10 or earlier clears all three for frame N, and a later clear
+leaves frame N as it was.
 
 The CRC-32 uses the polynomial 0x04C11DB7, starts each frame at 0xFFFFFFFF,
 and takes words 0 to 12 whole and then bits [95:0] of word 13, each from its
@@ -314,7 +351,8 @@ When it aligns, cycle t0 is slot 27, so cycles t0 + 1 + 28j are slot 0 of
 later crossings. The crossing that starts at t0 + 1 is taken as empty, and the
 first crossing whose data is taken starts at t0 + 29. Its frame is the first
 sent, with a crossing count of 0, so its crossing number is the value of
-``CROSSING_OFFSET``.
+``CROSSING_OFFSET``. Its bit 25 is clear and its bit 26 is the parity of the
+new alignment.
 
 The rule needs at least one marker, so a block with every lane masked never
 aligns, and it counts only lanes that sent a marker near the candidate, so
@@ -329,9 +367,11 @@ counter aligns again only after a core reset or a write of ``CONTROL[1]``.
 That write drops alignment at once: no data crossing starts after it, frames
 already started are completed, and the search above starts again from the
 next cycle. Every new alignment restarts the crossing count from 0 at its
-first framed crossing and keeps ``CROSSING_OFFSET``, so the crossing number
-is not the orbit position until the offset is written again (see Link
-frame).
+first framed crossing, toggles the alignment parity there, clears the flag
+and keeps ``CROSSING_OFFSET``. The crossing number is then not the orbit
+position, and bit 25 is clear, until the offset is written again with the new
+parity (see Link frame). Frames of crossings that had started before a
+realign write keep their number, flag and parity.
 
 Crossing flags. Crossing N carries data on lane l when lane l is unmasked and
 its marker is at slot 27 of crossing N-1. Crossing N carries data when any
@@ -360,8 +400,8 @@ FRACTIONS                                   c0 + 8   brings slot 0 into TS2, fro
                                                      are formed
 THR_MIN, THR_PROMPT, THR_DELAYED, ET_SHIFT  c0 + 9   brings slot 0 into TS3, from which TQ compares and
                                                      compresses
-CROSSING_OFFSET                             c0 + 11  brings slot 0 into TWR, which forms the crossing number
-                                                     of frame N
+CROSSING_OFFSET, flag of bit 25             c0 + 11  brings slot 0 into TWR, which forms the crossing number
+                                                     and header bits 25 and 26 of frame N
 ==========================================  =======  =========================================================
 
 A write that completes between c0 and c0 + 9 can therefore apply to crossing N
@@ -372,18 +412,32 @@ acknowledges it. It applies to frame N when that edge comes before the edge
 that starts c0 + 11. A write that completes at that same edge collides with
 it: the TWR stage takes the old offset, so frame N carries the old number and
 the new offset applies from frame N+1. No realign is needed after an offset
-write, and the count runs on.
+write, and the count runs on. A write that sets the flag follows the same
+rule, so bit 25 is set in exactly the frames that carry its offset.
 
-A ring reset acts as a write of 0 to every register, completed at the third
-core edge after ``rst_ring_n`` falls.
+A ring reset clears every register, completed at the third core edge after
+``rst_ring_n`` falls, and the copies switch as they would for a write of 0.
+It also clears the flag of bit 25 and the alignment parity. That clear is not
+a write of ``CROSSING_OFFSET``, so it never sets the flag, although 0 is an
+offset in range.
 
 SRAM access
 -----------
 
-Each SRAM is single-port, and the datapath has priority. LUT l is busy at the
-edges that read slots 0 to 27 of a crossing with data on lane l. The map is
-busy at the edges that read the slot words of a data crossing. A ring access
-waits until its SRAM is idle and is then performed at the first idle edge.
+Each SRAM is single-port, and the datapath has priority. LUT l is read at the
+edges that start cycles c0 + 2 to c0 + 29 of a crossing with data on lane l,
+one edge for each slot. The map is read at the edges that start c0 + 3 to
+c0 + 30 of a data crossing. A ring access is taken at the edge at which the
+core completes its request, the edge of a write to ``CONTROL`` (section
+Configuration ring). It is performed at the first edge, from the second edge
+after the one that took it, at which the datapath does not read that SRAM.
+An access to LUT l taken at the edge that starts c0 - 1 of a crossing with
+data on lane l, when the lane had none in the crossing before, is therefore
+performed at c0 + 1, the last idle edge, and every slot of the crossing reads
+the new word. One taken at c0 waits until the crossing's reads are over. The
+datapath sees a write from the next edge on. The data of a read stands in
+``READBACK`` from the edge after the one that performed it, and
+``STATUS[1]`` falls at that edge.
 With data in every crossing there is no idle edge, so the access waits until
 the lane is masked or a crossing is empty (the machine's abort gap gives
 empty crossings). One SRAM access may be pending at a time. Register
@@ -405,21 +459,31 @@ reset       effect
 ==========  ==================================================================
 rst_core_n  Clears the datapath, the slot counter, the framer, the status bits
             and a pending SRAM access. Configuration registers
-            (``CROSSING_OFFSET`` included) and SRAM contents are kept. Lane
-            inputs are ignored, ``link_data`` becomes zero, and the ring node
-            answers accesses to the core with the error status. After release
-            the counter aligns again and the crossing count restarts from 0.
+            (``CROSSING_OFFSET`` included), the alignment parity, the flag of
+            bit 25 and SRAM contents are kept. Lane inputs are ignored,
+            ``link_data`` becomes zero, and the ring node answers accesses to
+            the core with the error status. After release the counter aligns
+            again, and at its first framed crossing the crossing count
+            restarts from 0, the parity toggles and the flag is cleared.
 rst_link_n  Clears the link output register, so ``link_data`` is zero. The
             core keeps running, and the framer starts again with the first
             frame whose word 0 reaches the pins after the link domain works.
 rst_ring_n  Clears the ring node, and through a second synchronizer in
             clk_core the configuration registers (``CROSSING_OFFSET``
-            included) and a pending SRAM access. The counter stays aligned
-            and the crossing count runs on. A packet cut by the reset is
+            included), the flag of bit 25, the alignment parity and a pending
+            SRAM access. The counter stays aligned and the crossing count runs
+            on. A packet cut by the reset is
             never decoded. After release the node takes a header only after
             a cycle with ``ring_in_valid`` low, and holds ``ring_out_valid``
             low until then.
 ==========  ==================================================================
+
+At power-up, ``rst_core_n`` must be asserted before ``rst_ring_n`` is
+released, as it is when every reset pin is asserted together. The parity
+toggles on the slot control's first framed crossing, and only the ring reset
+clears it, so a ring reset that ends while the core has not yet been reset
+leaves the parity at 0 or 1. The flag is still cleared at the first
+alignment, and every frame carries the parity that a write must match.
 
 Every handshake between clk_ring and clk_core returns to idle on either
 side's reset without producing a transfer.
@@ -498,7 +562,7 @@ clk_core edge after ring edge r + 2, or at the fifth when the first of them
 comes too close to r + 2 for the synchronizer to take the new level. It
 therefore completes later than 2 T_ring + 3 T_core and no later than
 2 T_ring + 5 T_core after edge r, where T_ring and T_core are the clock
-periods. A write to a window, threshold, ``FRACTIONS`` or ``ET_SHIFT``
+periods. An SRAM access is taken at the same edge. A write to a window, threshold, ``FRACTIONS`` or ``ET_SHIFT``
 completes one core edge later. Section Configuration changes counts from
 these completion edges. In mode ``capture`` both sides run on clk_scan, and the
 two kinds of write complete at clk_scan edges r + 6 and r + 7.
@@ -530,8 +594,12 @@ block on one clock:
 Earlier releases
 ----------------
 
-This specification describes release 1.2. Releases 1.0 and 1.1 work as
-described here except for the crossing number:
+This specification describes release 1.4. Releases 1.2 and 1.3 work as
+described here except for the flag and the parity. Header bits 25 and 26 are 0
+in every frame, and bit 12 of a ``CROSSING_OFFSET`` write plays no part.
+Release 1.3 adds only spare cells to release 1.2.
+
+Releases 1.0 and 1.1 also differ in the crossing number:
 
 - The crossing number is 0 for the first frame after alignment and counts
   every crossing after it, modulo 4096. There is no crossing offset.
@@ -540,4 +608,6 @@ described here except for the crossing number:
 
 With ``CROSSING_OFFSET`` at 0, release 1.2 sends the same frames as release
 1.1 until the 3,564th crossing after alignment, which 1.1 numbers 3564 and 1.2
-numbers 0.
+numbers 0. Release 1.4 sends the frames of release 1.2 with bits 25 and 26
+added, and so with another CRC wherever one of them is 1. No register
+address, pin or status code changes, and ``STATUS[0]`` keeps its meaning.

@@ -1,4 +1,4 @@
-"""Copies release sources into a folder, applies a patch to the copy and points its design.json at it."""
+"""Copies release sources into a folder, applies patches to the copy in order and points its design.json at it."""
 
 import argparse
 import json
@@ -9,7 +9,7 @@ import subprocess
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append", help="applied in the order given")
     parser.add_argument("--out", required=True)
     parser.add_argument("--prefix", required=True, help="path of the copy from the project's root")
     parser.add_argument("sources", nargs="+")
@@ -28,11 +28,14 @@ def main():
             os.makedirs(os.path.dirname(target) or args.out, exist_ok=True)
             shutil.copy(source, target)
 
-    result = subprocess.run(["patch", "-p0", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
-                             "-i", os.path.abspath(args.patch)], cwd=args.out, capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0 or "FAILED" in result.stdout or result.stderr.strip():
-        raise SystemExit("eco source: the patch does not apply cleanly: %s" % result.stderr.strip())
+    patched = 0
+    for patch in args.patch:
+        result = subprocess.run(["patch", "-p0", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
+                                 "-i", os.path.abspath(patch)], cwd=args.out, capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0 or "FAILED" in result.stdout or result.stderr.strip():
+            raise SystemExit("eco source: %s does not apply cleanly: %s" % (patch, result.stderr.strip()))
+        patched += result.stdout.count("patching file")
 
     path = os.path.join(args.out, "design.json")
     design = json.load(open(path))
@@ -49,7 +52,7 @@ def main():
     with open(path, "w") as file:
         json.dump(design, file, indent=2)
         file.write("\n")
-    print("eco source: %d files patched into %s" % (result.stdout.count("patching file"), args.out))
+    print("eco source: %d files patched into %s" % (patched, args.out))
 
 
 if __name__ == "__main__":
