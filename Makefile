@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/tpg_quadrant.toml
 BUILD ?= $(CURDIR)/build/flow
-FLOW = $(MAKE) -C flow -f release_1_3.mk -f views_1_2.mk -f sims_1_2.mk -f views_1_3.mk -f sims_1_3.mk -f metal_eco.mk BUILD=$(BUILD)
+FLOW = $(MAKE) -C flow -f release_1_4.mk -f views_1_2.mk -f sims_1_2.mk -f views_1_3.mk -f sims_1_3.mk -f metal_eco.mk -f views_1_4.mk -f sims_1_4.mk BUILD=$(BUILD)
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
@@ -114,11 +114,12 @@ clock-report gating-report cell-report:
 	$(FLOW) $@
 
 # CHECKS
-# The model tests of the release sources and of the patched copy of release 1.2.
-# Each in its own run, since both import a model of the same name.
-test: source-1.2
+# The model tests of the release sources and of the patched copies of releases 1.2 and 1.4.
+# Each in its own run, since all import a model of the same name.
+test: source-1.2 source-1.4
 	python3 -m pytest -q tests
 	python3 -m pytest -q $(BUILD)/release_1_2/tests
+	python3 -m pytest -q $(BUILD)/release_1_4/tests
 
 check:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/checks
@@ -128,6 +129,12 @@ CONFIG_1_2 := signoff/tpg_quadrant_1_2.toml
 .PHONY: check-1.2
 check-1.2: source-1.2
 	signoff run $(CONFIG_1_2) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/checks_1_2
+
+# The same checks on the patched sources of release 1.4.
+CONFIG_1_4 := signoff/tpg_quadrant_1_4.toml
+.PHONY: check-1.4
+check-1.4: source-1.4
+	signoff run $(CONFIG_1_4) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/checks_1_4
 
 early: place
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/place/tpg_quadrant.def --out $(SIGNOFF_OUT)/early
@@ -192,4 +199,26 @@ spare-case: spare-eco
 # and the equivalence of its netlist with the patched RTL.
 .PHONY: metal-eco equiv-1.4 layout-check-1.4
 metal-eco equiv-1.4 layout-check-1.4:
+	$(FLOW) $@
+
+# Picture of the area of the release 1.4 change, with the used spare cells marked.
+METAL_PICTURE ?= runs/r15_metal_eco.png
+METAL_PICTURE_AREA := 150 40 250 105
+.PHONY: picture-1.4
+picture-1.4: metal-eco
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/metal_eco/tpg_quadrant.def PICTURE_PNG=$(BUILD)/metal_eco/area.png \
+		PICTURE_AREA="$(METAL_PICTURE_AREA)" PICTURE_WIDTH=1600 openroad -no_init -no_splash -exit scripts/picture_eco.tcl
+	python3 scripts/metal_picture.py --picture $(BUILD)/metal_eco/area.png --area $(METAL_PICTURE_AREA) \
+		--map $(BUILD)/metal_eco/spare_map.csv --out $(METAL_PICTURE)
+
+# The views and simulations of release 1.4, as those of release 1.3, with the chain file and spare map of the
+# metal-only ECO.
+.PHONY: views-1.4 views-1.4-check scan-sim-1.4 capture-sim-1.4 reset-x-1.4
+views-1.4 views-1.4-check scan-sim-1.4 capture-sim-1.4 reset-x-1.4:
+	$(FLOW) $@
+
+# RELEASE 1.4 SOURCES
+# The release 1.4 patch on a copy of the release 1.2 sources, and its synthesis.
+.PHONY: source-1.4 synth-1.4
+source-1.4 synth-1.4:
 	$(FLOW) $@

@@ -300,6 +300,13 @@ groups in the lane channels, south C0 to C3            2, 5, 4, 4
 groups in the lane channels, north C0 to C2            2, 5, 2
 ====================================================  ===========================================
 
+Release 1.4 uses 21 of these cells in groups 32, 33, 46 and 59, beside the offset register, the
+slot control and the framer's upper-field register, for the header's alignment parity and
+crossing-number-set flag. Each used flop takes the nearest leaf of the ungated clk_core trunk,
+2.1 to 14.1 um away, and joins the chain hop beside it, so the ungated trunk holds three flops more.
+Every cell and fill cell keeps its place, and only the changed nets are routed again. The used
+cells, the nets and the wires are in run record r15.
+
 Checks
 ------
 
@@ -314,15 +321,17 @@ the targets above, and fails on any miss:
 * pin sides, layers and lane order,
 * no DFFHQN left, SE of every SDFH driven from ``scan_en`` through buffers only, and, once stitched,
   eight chains from ``scan_in`` to ``scan_out`` that hold every scan flop once. The flops of a spare
-  list given with ``--spares`` stand outside these items, and every cell of the list must be in the
-  DEF with its listed master,
+  list given with ``--spares`` stand outside these items, unless the list marks them as used, and
+  every cell of the list must be in the DEF with its listed master,
 * signal layers up to M7, no signal wire above M7, VDD and VSS straps on M8 and M9, and on M7 only
   minimum-width supply straps.
 
 It passes on run r05. With a LUT turned to R0, ``scan_en`` moved to the south edge and the signal
 layers raised to M8 in a copy of the settings, it failed those three items and no other, and it fails
 on a copy of the grid with one M7 strap widened to 160 nm. On the release 1.3 DEF, a copy of the spare
-list without the flop of group 5 failed the scan-enable and chain items and no other (run r13).
+list without the flop of group 5 failed the scan-enable and chain items and no other (run r13). On
+the release 1.4 DEF, the spare list with the used flop of group 33 marked as unused failed the chain
+item and no other (run r15).
 
 Not yet run
 -----------

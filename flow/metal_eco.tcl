@@ -420,9 +420,11 @@ close $file
 # ROUTING
 # Only the nets whose pins changed lose their wires. Cells and fill stay as they are.
 set rerouted 0
+set start_lengths {}
 dict for {name flag} $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    dict set start_lengths $name [um [[$net getWire] getLength]]
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
@@ -683,6 +685,20 @@ foreach entry [lrange $tie_loads 0 5] {
 }
 foreach entry [lrange $tie_loads end-3 end] {
   puts $file [format "  %-20s %d" {*}$entry]
+}
+close $file
+
+# Routed length of every changed net, before and after.
+set file [open $out/wires.rpt w]
+puts $file [format "%-32s %8s %8s" net start eco]
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  set before [expr {[dict exists $start_lengths $name] ? [format %.1f [dict get $start_lengths $name]] : "new"}]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    lappend faults "changed net $name has no wire"
+    continue
+  }
+  puts $file [format "%-32s %8s %8.1f" $name $before [um [[$net getWire] getLength]]]
 }
 close $file
 

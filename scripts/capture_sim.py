@@ -232,14 +232,16 @@ def read_pairs(path):
     return values
 
 
-def compare_state(state, reference_path):
+def compare_state(state, reference_path, names=None):
     reference = read_pairs(reference_path)
+    if names:
+        reference = dict((names.get(name, name), value) for name, value in reference.items())
     missing = sorted(set(reference) ^ set(state))
     differ = sorted(name for name in set(reference) & set(state) if reference[name] != state[name])
     return missing, differ
 
 
-def read_run(folder):
+def read_run(folder, names=None):
     """Every register's QN and every SRAM's words and read data that another run had at its capture edge."""
     srams = {}
     for line in open(os.path.join(folder, "srams.txt")):
@@ -247,7 +249,41 @@ def read_run(folder):
         if len(fields) != 3 or not fields[0].isdigit():
             raise ValueError("unparsed line in %s: %s" % (os.path.join(folder, "srams.txt"), line.strip()))
         srams[fields[1]] = (int(fields[0]), fields[2])
-    return {"folder": folder, "registers": read_pairs(os.path.join(folder, "registers_loaded.txt")), "srams": srams}
+    registers = read_pairs(os.path.join(folder, "registers_loaded.txt"))
+    if names:
+        registers = dict((names.get(name, name), value) for name, value in registers.items())
+    return {"folder": folder, "registers": registers, "srams": srams}
+
+
+def read_csv(path):
+    with open(path) as handle:
+        return list(csv.DictReader(line for line in handle if not line.startswith("#")))
+
+
+def spare_flops(path):
+    """Spare flops to leave out: every one, or only the unused ones where the list marks its used cells."""
+    rows = [row for row in read_csv(path) if row["master"].startswith(("DFF", "SDF"))]
+    if rows and "used" in rows[0]:
+        marks = sorted(set(row["used"] for row in rows) - {"yes", "no"})
+        if marks:
+            raise ValueError("%s marks a spare cell as used '%s', not yes or no" % (path, marks[0]))
+        return {row["instance"] for row in rows if row["used"] == "no"}, sum(row["used"] == "yes" for row in rows)
+    return {row["instance"] for row in rows}, None
+
+
+def mapped_names(path, registers):
+    """The register of this netlist that each used spare flop of the map builds, by spare name."""
+    names = {}
+    for row in read_csv(path):
+        if not row["master"].startswith(("DFF", "SDF")):
+            continue
+        found = [name for name in registers if name == row["function"] or name.startswith(row["function"] + "$")]
+        if len(found) != 1:
+            raise ValueError("%s of the map matches %d registers of the netlist" % (row["function"], len(found)))
+        names[row["instance"]] = found[0]
+    if not names:
+        raise ValueError("the map %s names no flop" % path)
+    return names
 
 
 def sram_words(folder, number):
@@ -270,11 +306,13 @@ def main():
     parser.add_argument("--reference", help="capture_state.txt of another run with the same chains and seed")
     parser.add_argument("--corrupt-expected", type=int, default=0, metavar="N", help="flip N expected bits")
     parser.add_argument("--break-chain", action="store_true", help="swap two entries in a copy of the chain file")
-    parser.add_argument("--spares", help="spare list of the netlist, whose flops are on no chain and are left out of the "
-                        "register states")
-    parser.add_argument("--deposit", metavar="RUN", help="folder of a run on another netlist with the same register names: "
-                        "its state at the capture edge is deposited here instead of a load, and every register's "
-                        "capture must equal that run's")
+    parser.add_argument("--spares", help="spare list of the netlist, whose flops are left out of the register states, "
+                        "only the unused ones where the list has a used column")
+    parser.add_argument("--deposit", metavar="RUN", help="folder of a run on another netlist with the same register names, "
+                        "or names paired by --map: its state at the capture edge is deposited here instead of a load, "
+                        "and every register's capture must equal that run's")
+    parser.add_argument("--map", help="spare map of the layout netlist of the deposit run, which pairs each used spare "
+                        "flop there with its register here")
     args = parser.parse_args()
 
     out = os.path.abspath(args.out)
@@ -298,8 +336,10 @@ def main():
     command = os.environ.get("CAPTURE_SIM")
     if not command or "{files}" not in command or "{top}" not in command:
         return finish("CAPTURE_SIM must hold the simulator command with {files} and {top}")
+    if args.map and not args.deposit:
+        return finish("--map pairs the registers of a deposit run and needs --deposit")
     inputs = [args.netlist, args.chains, args.models] + ([args.reference] if args.reference else []) \
-        + ([args.spares] if args.spares else [])
+        + ([args.spares] if args.spares else []) + ([args.map] if args.map else [])
     if args.deposit:
         source = os.path.abspath(args.deposit)
         inputs += [os.path.join(source, name) for name in ("registers_loaded.txt", "registers_captured.txt", "srams.txt")]
@@ -338,13 +378,23 @@ def main():
                     for name, master in instances(text, "|".join(re.escape(macro) for macro in macros))]
         spares = set()
         if args.spares:
-            rows = [line for line in open(args.spares) if not line.startswith("#")]
-            spares = {row["instance"] for row in csv.DictReader(rows) if row["master"].startswith(("DFF", "SDF"))}
-            report.append("%d spare flops of %s left out of the register states" % (len(spares), args.spares))
+            spares, used = spare_flops(args.spares)
+            if used is None:
+                report.append("%d spare flops of %s left out of the register states" % (len(spares), args.spares))
+            else:
+                report.append("%d unused spare flops of %s left out of the register states, %d used ones kept" % (
+                    len(spares), args.spares, used))
         registers = [name for name, _ in instances(text, r"DFF\w+|SDF\w+") if name not in spares]
+        paired = {}
+        if args.map:
+            paired = mapped_names(args.map, registers)
+            report += ["map: %s is %s" % (spare, paired[spare]) for spare in sorted(paired)]
+            for chain in chains:
+                for flop in chain["flops"]:
+                    flop["instance"] = paired.get(flop["instance"], flop["instance"])
         deposit = None
         if args.deposit:
-            deposit = read_run(source)
+            deposit = read_run(source, paired)
             for what, here, there in (("registers", registers, deposit["registers"]),
                                       ("SRAMs", [memory[0] for memory in memories], deposit["srams"])):
                 if set(here) != set(there):
@@ -450,7 +500,7 @@ def main():
         for when, path in (("before", "registers_loaded.txt"), ("after", "registers_captured.txt")):
             try:
                 here = read_pairs(os.path.join(out, path))
-                missing, differ = compare_state(here, os.path.join(source, path))
+                missing, differ = compare_state(here, os.path.join(source, path), paired)
                 report.append("registers %s the capture edge: %d here, %d in one run only, %d other values than in %s" % (
                     when, len(here), len(missing), len(differ), source))
                 report += ["differs %s the capture edge: %s" % (when, name) for name in (missing + differ)[:10]]

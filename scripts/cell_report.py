@@ -12,7 +12,7 @@ UTILIZATION_START_PCT = 52.0
 FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef"]
 MACRO_LEFS = ["fakeram_256x64.lef", "fakeram7_64x256.lef"]
-STAGES = ("place", "cts", "route", "final", "capture_eco", "function_eco", "spare_eco")
+STAGES = ("place", "cts", "route", "final", "capture_eco", "function_eco", "spare_eco", "metal_eco")
 
 
 class Unmeasured(Exception):

@@ -39,8 +39,8 @@ proc refuse {text} {
   finish
 }
 
-if {$stage ni {place cts route final capture_eco function_eco spare_eco}} {
-  refuse "REPORT_STAGE is '$stage', not one of place, cts, route, final, capture_eco, function_eco or spare_eco"
+if {$stage ni {place cts route final capture_eco function_eco spare_eco metal_eco}} {
+  refuse "REPORT_STAGE is '$stage', not one of place, cts, route, final, capture_eco, function_eco, spare_eco or metal_eco"
 }
 set database $build_dir/$stage/$top.odb
 if {![file exists $database]} {
@@ -72,7 +72,7 @@ set stage_spef $build_dir/$stage/$top.spef
 if {[file exists $stage_spef]} {
   read_spef $stage_spef
   set parasitics "read from [file tail $stage_spef]"
-} elseif {$stage in {route final capture_eco function_eco spare_eco}} {
+} elseif {$stage in {route final capture_eco function_eco spare_eco metal_eco}} {
   if {!$wired} {
     refuse "the $stage database holds no routed signal net"
   }

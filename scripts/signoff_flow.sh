@@ -1,7 +1,7 @@
 #!/bin/bash
 # Rebuilds release 1.0 to GDS, the capture ECO of release 1.1 on it, the functional ECO of release 1.2 on
-# that and the spare cells of release 1.3 on that, runs the whole sign-off of each database and the
-# project's own checks on all four.
+# that, the spare cells of release 1.3 on that and the metal-only change of release 1.4 on those, runs
+# the whole sign-off of each database and the project's own checks on all five.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -121,7 +121,19 @@ step capture-sim-1.3 make --no-print-directory capture-sim-1.3
 step reset-x-1.3 make --no-print-directory reset-x-1.3
 step views-check-1.3 make --no-print-directory views-1.3-check
 
-# Releases 1.2 and 1.3 take the places of 1.0 and 1.1 as those end.
+# RELEASE 1.4
+build source-1.4 synth-1.4 metal-eco views-1.4
+step equiv-1.4 make --no-print-directory equiv-1.4
+step clock-report-1.4 make --no-print-directory clock-report STAGE=metal_eco
+step gating-report-1.4 make --no-print-directory gating-report STAGE=metal_eco
+step cell-report-1.4 make --no-print-directory cell-report STAGE=metal_eco
+step layout-check-1.4 make --no-print-directory layout-check-1.4
+step scan-sim-1.4 make --no-print-directory scan-sim-1.4
+step capture-sim-1.4 make --no-print-directory capture-sim-1.4
+step reset-x-1.4 make --no-print-directory reset-x-1.4
+step views-check-1.4 make --no-print-directory views-1.4-check
+
+# Releases 1.2, 1.3 and 1.4 take the places of the earlier runs as those end.
 finish_signoff "$signoff_1_0" signoff-1.0
 start_signoff signoff/tpg_quadrant_1_2.toml build/signoff/release_1_2 signoff-1.2
 signoff_1_2=$started
@@ -129,10 +141,13 @@ finish_signoff "$signoff_1_1" signoff-1.1
 start_signoff signoff/tpg_quadrant_1_3.toml build/signoff/release_1_3 signoff-1.3
 signoff_1_3=$started
 finish_signoff "$signoff_1_2" signoff-1.2
+start_signoff signoff/tpg_quadrant_1_4.toml build/signoff/release_1_4 signoff-1.4
+signoff_1_4=$started
 finish_signoff "$signoff_1_3" signoff-1.3
+finish_signoff "$signoff_1_4" signoff-1.4
 
 echo
-for name in signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3; do
+for name in signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4; do
   if [ -s "$out/verdict_$name.txt" ]; then
     echo "$name:"
     cat "$out/verdict_$name.txt"

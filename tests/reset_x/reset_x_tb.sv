@@ -179,6 +179,68 @@ module reset_x_tb;
       fail($sformatf("register 0x%02h read status %h value %h, expected %h", address, response[3], value, expected));
   endtask
 
+  // FRAME HEADER
+  // From release 1.4 on, header bit 25 of word 0 is the crossing-number-set flag and bit 26 the alignment
+  // parity. With +crossing_set the block is aligned by one marker on lane 0, so the framed crossings carry
+  // no data, no SRAM is read and link_data stays known. Offset writes then carry the parity of the last
+  // frame in bit 12, as software writes them (0 where it is unknown, so that no unknown reaches the ring
+  // pins), and both bits are checked after each reset.
+  localparam int FRAME_WORDS = 14;
+  localparam int CHECKED_FRAMES = 2;       // frames checked after each event
+  localparam int FRAME_TIMEOUT = 256;      // link edges
+
+  bit          header_checks = $test$plusargs("crossing_set");
+  logic [31:0] header = 'x;
+  int          frames = 0;
+  int          headers_checked = 0;
+  int          since_word_0 = FRAME_WORDS;
+
+  // Word 0 is the word with the sync pattern in its low header byte. The CRC of word 13 can carry the same
+  // byte, so a word within 13 edges of the last word 0 is never taken as a new one.
+  always @(negedge clk_link) begin
+    if (link_data[103:96] === 8'hbc && since_word_0 >= FRAME_WORDS) begin
+      header = link_data[127:96];
+      frames++;
+      since_word_0 = 1;
+    end else if (since_word_0 < FRAME_WORDS) begin
+      since_word_0++;
+    end
+  end
+
+  task automatic align();
+    if (header_checks) begin
+      // The marker sits in the cycle before a link edge, so the frames leave in the specified link phase.
+      @(posedge clk_link);
+      @(posedge clk_core);
+      #1 lane_mark[0] = 1'b1;
+      @(posedge clk_core);
+      #1 lane_mark[0] = 1'b0;
+    end
+  endtask
+
+  task automatic header_check(input bit flag, input bit parity);
+    int seen;
+    int waited;
+    if (header_checks) begin
+      repeat (CHECKED_FRAMES) begin
+        seen = frames;
+        waited = 0;
+        while (frames == seen && waited < FRAME_TIMEOUT) begin
+          @(posedge clk_link);
+          waited++;
+        end
+        if (frames == seen) begin
+          fail($sformatf("no frame header within %0d link edges", FRAME_TIMEOUT));
+          return;
+        end
+        if (header[25] !== flag || header[26] !== parity)
+          fail($sformatf("header bit 25 %b bit 26 %b, expected %b %b, crossing number %0d at %0t ps",
+                         header[25], header[26], flag, parity, header[19:8], $time));
+        headers_checked++;
+      end
+    end
+  endtask
+
   // CROSSING OFFSET
   // Register 0x09 exists from release 1.2 on, and the earlier releases answer it with the error status,
   // so it is only written and read when the run is given +crossing_offset.
@@ -196,7 +258,7 @@ module reset_x_tb;
 
   task automatic offset_write();
     if (offset_register)
-      register_write(8'h09, OFFSET_VALUE);
+      register_write(8'h09, header_checks ? OFFSET_VALUE | {19'd0, header[26] === 1'b1, 12'd0} : OFFSET_VALUE);
   endtask
 
   // RESETS
@@ -244,12 +306,30 @@ module reset_x_tb;
     // The link goes first, while the framer that feeds it is still unknown.
     phase = "first link reset";
     link_reset();
-    phase = "first ring reset";
-    ring_reset();
-    phase = "first core reset";
-    core_reset();
+    // From release 1.4 the alignment parity toggles on a core signal and only the ring reset clears it,
+    // so at power-up the core reset must begin before the ring reset ends, as the specification asks.
+    if (header_checks) begin
+      phase = "first ring and core reset";
+      fork
+        ring_reset();
+        begin
+          wait (rst_ring_n === 1'b0);
+          core_reset();
+        end
+      join
+    end else begin
+      phase = "first ring reset";
+      ring_reset();
+      phase = "first core reset";
+      core_reset();
+    end
     all_watched = 1'b1;
     $display("after the first reset of each domain: %0d failures", failures);
+
+    // The ring reset cleared the parity, and the first alignment toggles it.
+    phase = "first alignment";
+    align();
+    header_check(1'b0, 1'b1);
 
     // ACCESSES AND RESETS WITH EVERY OUTPUT WATCHED
     phase = "ring accesses";
@@ -259,28 +339,52 @@ module reset_x_tb;
     register_check(8'h02, 32'h0000_0a5a);
     offset_write();
     offset_check(OFFSET_VALUE);
+    header_check(1'b1, 1'b1);
 
-    // The ring reset clears the offset and the two others keep it.
+    // The ring reset clears the offset, the flag and the parity, and the two others keep them.
     phase = "second ring reset";
     ring_reset();
+    header_check(1'b0, 1'b0);
     register_check(8'h02, 32'h0000_0000);
     offset_check(32'h0000_0000);
     offset_write();
+    header_check(1'b1, 1'b0);
 
+    // A realign by CONTROL[1] brings the parity to 1 ahead of the core reset, so that a parity cleared by
+    // the core reset would show.
+    if (header_checks) begin
+      phase = "realign";
+      register_write(8'h01, 32'h0000_0002);
+      align();
+      header_check(1'b0, 1'b1);
+      offset_write();
+      header_check(1'b1, 1'b1);
+    end
+
+    // The core reset realigns the counter, whose first framed crossing clears the flag and toggles the parity.
     phase = "second core reset";
     core_reset();
+    align();
+    header_check(1'b0, 1'b0);
     offset_check(OFFSET_VALUE);
     register_write(8'h04, 32'h0000_0005);
     register_check(8'h04, 32'h0000_0005);
+    if (header_checks)
+      offset_write();
+    header_check(1'b1, 1'b0);
 
     phase = "second link reset";
     link_reset();
-    register_check(8'h03, 32'h0000_0000);
+    header_check(1'b1, 1'b0);
+    register_check(8'h03, header_checks ? 32'h0000_0001 : 32'h0000_0000);
     offset_check(OFFSET_VALUE);
 
     $display("ring outputs checked at %0d ring edges, link_data at %0d link edges", ring_samples, link_samples);
     if (offset_register)
       $display("CROSSING_OFFSET read %0d times, after the ring, core and link resets", offset_reads);
+    if (header_checks)
+      $display("header bits 25 and 26 checked in %0d frames of %0d, after the ring, core and link resets",
+               headers_checked, frames);
     if (failures == 0) begin
       $display("RESET-X PASS");
     end else begin

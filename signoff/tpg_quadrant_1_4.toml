@@ -1,0 +1,173 @@
+include = "signoff/tpg_quadrant.limits.toml"
+design = "build/flow/release_1_4/design.json"
+related_clocks = [["clk_core", "clk_link"]]
+
+[vars]
+eco = "metal_eco"
+
+[files]
+synth = "build/flow/synth_1_4/tpg_quadrant.v"
+def = "build/flow/$eco/tpg_quadrant.def"
+gds = "build/flow/$eco/tpg_quadrant.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[power]
+workload = "+test=workload +cases=build/flow/release_1_4/tests/cases"
+
+# Ports that the limits leave without a driver or a load in some mode
+[[timing.port]]
+name = ["clk_*", "rst_*"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["shift"]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.356]
+load_ff = 10.0
+
+# Coverage
+[[coverage.exclude]]
+module = "ring_node"
+text = ["default: begin"]
+reason = "the state register holds only its five named codes: reset loads the idle code and every arm of the case loads a named one, so no input reaches the default arm"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_core_n", "rst_link_n", "rst_ring_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode holds every reset synchronizer released in shift and in capture"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode", "scan_en"]
+reason = "held constant in each mode by case analysis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_req", "u_config.core_ack", "u_config.core_in_reset"]
+reason = "four-phase handshake between clk_ring and clk_core, and the core's reset state seen by the ring node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.command", "u_ring.address", "u_ring.data"]
+reason = "request held stable while ring_req is high; the core samples it only after its synchronized copy of ring_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.resp_status", "u_config.resp_rdata"]
+reason = "response held stable while core_ack is high; the ring node samples it only after its synchronized copy of core_ack"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["link_data[142]", "link_data[143]", "link_data[144]", "link_data[145]", "link_data[146]", "link_data[147]", "link_data[148]", "link_data[149]", "link_data[150]", "link_data[151]", "link_data[152]", "link_data[153]", "link_data[154]", "link_data[155]", "link_data[156]", "link_data[157]", "link_data[158]", "link_data[159]"]
+reason = "the frame uses 1,960 of 2,240 bits, and bits 142 to 159 of every link word are zero"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_ring or clk_link to clk_core"
+
+# Metal-only change of release 1.4 on the database of release 1.3
+[frozen]
+start = "build/flow/spare_eco/tpg_quadrant.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.4 joins spare cells of release 1.3 in metal and vias alone, so every cell and fill cell keeps its master and place; logic is not kept because the header gains two bits, which equivalence with the patched RTL covers, and the clock tree is not kept because three spare flops join ungated clk_core leaves on purpose while base_layers holds its cells and places"
+
+# Targets of the ECO: no cell added, removed, resized or moved, and the rerouted nets that sign-off
+# counted on the first run of the stage as the ceiling.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 49
+
+# Hand-off views of release 1.4, written by make views-1.4, and the spare list and map of make metal-eco
+[[rebuilt]]
+committed = "views/1.4/tpg_quadrant.lef"
+built = "build/flow/views_1_4/tpg_quadrant.lef"
+
+[[rebuilt]]
+committed = "views/1.4/tpg_quadrant_ss.lib"
+built = "build/flow/views_1_4/tpg_quadrant_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.4/tpg_quadrant_ff.lib"
+built = "build/flow/views_1_4/tpg_quadrant_ff.lib"
+
+[[rebuilt]]
+committed = "views/1.4/tpg_quadrant_test_ss.lib"
+built = "build/flow/views_1_4/tpg_quadrant_test_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.4/tpg_quadrant_test_ff.lib"
+built = "build/flow/views_1_4/tpg_quadrant_test_ff.lib"
+
+[[rebuilt]]
+committed = "views/1.4/tpg_quadrant.pins"
+built = "build/flow/views_1_4/tpg_quadrant.pins"
+
+[[rebuilt]]
+committed = "views/1.4/tpg_quadrant_spares.csv"
+built = "build/flow/metal_eco/spares.csv"
+
+[[rebuilt]]
+committed = "views/1.4/tpg_quadrant_spare_map.csv"
+built = "build/flow/metal_eco/spare_map.csv"
