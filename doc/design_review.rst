@@ -328,7 +328,9 @@ Findings on release 1.4
      - The layout ECO writes a map from each used spare cell to its RTL
        register, the deposit pairs through it, and the capture seeds are
        searched again on the release 1.4 chain file.
-     - open: the layout ECO of release 1.4 is not yet made
+     - ``make capture-sim-1.4`` (deposit through the spare map, seen
+       failing without it; seeds 12, 1752, 5998 and 29130 show every
+       regional gate open and closed, run r15)
    * - T3
      - low
      - Clearing the flag while the counter is unaligned marks a good frame
@@ -403,9 +405,12 @@ sign-off of release 1.3 (S5)       drc, routing, frozen and goals pass (r13)   f
 release 1.3 (release run)          SIGNOFF PASS of the four configurations     6c0c3e8
                                    under the release bars, every own check
                                    passed, figures as in r13 (r14)
-bench of release 1.4 (T1, T3, T4)  ``make check-1.4`` on the patched copy:     not yet
-                                   lock, design, bench, coverage and mutants   committed
-                                   pass, 29 of 30 and 20 of 20 mutants caught
-                                   (not yet a recorded run)
-layout of release 1.4 (T2)         not made                                    none
+bench of release 1.4 (T1, T3, T4)  sign-off bench, coverage and mutants pass   a20fba5
+                                   on the patched copy, 29 of 30 and 20 of
+                                   20 mutants caught (r15)
+capture of release 1.4 (T2)        deposit paired through the spare map, 4     a20fba5
+                                   seeds show every gate open and closed,
+                                   fails without the map (r15)
+metal change of release 1.4        21 spare cells, frozen base_layers, equiv   a20fba5
+                                   and goals pass, 49 nets rerouted (r15)
 =================================  ==========================================  ========

@@ -12,47 +12,53 @@ fresh clone at commit 8945483, from synthesis to GDS, and then ran the whole sig
 project's own checks on the final database, ``make views`` and ``make views-check`` included. Every
 step passed, and the sign-off verdict was SIGNOFF PASS.
 
-The chip takes release 1.3. Release 1.1 is the final database of release 1.0 with 63 delay cells added
+The chip takes release 1.4. Release 1.1 is the final database of release 1.0 with 63 delay cells added
 ahead of lane input registers for hold in mode capture (``make capture-eco``). Release 1.2 is the
 release 1.1 database with a functional ECO that makes the header's crossing number the bunch-crossing
 ID (``make function-eco``): 512 cells added and 242 removed between the north opening and the map SRAM,
 with the pins, outline, clock tree and every other cell of release 1.1. Release 1.3 is the release
 1.2 database with 72 groups of spare cells (``make spare-eco``), tied low and with open outputs, and
-nothing else changed. The figures of r07 hold for it unless r09, r11 or r13 is named. "r09" is run r09, in which ``make signoff`` from a fresh clone at commit
+nothing else changed. Release 1.4 is the release 1.3 database with 21 of those spare cells joined in
+metal and vias alone (``make metal-eco``) for the alignment parity and crossing-number-set flag of
+the header, and every cell and fill cell in its place. The figures of r07 hold for it unless r09,
+r11, r13 or r15 is named. "r09" is run r09, in which ``make signoff`` from a fresh clone at commit
 3231a26 rebuilt release 1.0 and the capture ECO, ran the whole sign-off of both and the own checks on
 both databases, ``make eco-views`` and ``make eco-views-check`` included. "r11" is run r11, in which
 ``make signoff`` from a fresh clone at commit a646713 rebuilt the three releases and ran the three
 sign-off configurations and the own checks on the three databases, ``make views-1.2`` and ``make
 views-1.2-check`` included. "r13" is run r13, in which ``make signoff`` from a fresh clone at commit
 f7d16a4 did the same for the four releases, ``make views-1.3`` and ``make views-1.3-check`` included.
-Run r14, the release run at commit 6c0c3e8, gave the same figures.
+Run r14, the release run at commit 6c0c3e8, gave the same figures. "r15" is run r15, in which ``make
+signoff`` from a fresh clone at commit a20fba5 did the same for the five releases, ``make views-1.4``
+and ``make views-1.4-check`` included.
 
 Hand-off views
 --------------
 
-``make views-1.3`` writes the views of release 1.3 from its database, with the scripts of release
-1.2. The abstract, the four timing models, the pin order file and the spare list are committed under
-``views/1.3/``, and the rebuilt check of the release 1.3 configuration holds them equal to a fresh
-build. The netlist, parasitics, layout and constraints are copies that the same command leaves in
-``build/flow/views_1_3/``. The abstract and the pin order file are those of release 1.0 below their
-first line. ``views/1.2/`` keeps the views of release 1.2 (``make views-1.2``), ``views/1.1/`` those of
-release 1.1 (``make eco-views``) and ``views/`` those of release 1.0 (``make views``), with the same
-files but the spare list.
+``make views-1.4`` writes the views of release 1.4 from its database, with the scripts of release
+1.2. The abstract, the four timing models, the pin order file, the spare list and the spare map are
+committed under ``views/1.4/``, and the rebuilt check of the release 1.4 configuration holds them
+equal to a fresh build. The netlist, parasitics, layout and constraints are copies that the same
+command leaves in ``build/flow/views_1_4/``. The abstract and the pin order file are those of release
+1.0 below their first line. ``views/1.3/`` keeps the views of release 1.3 (``make views-1.3``),
+``views/1.2/`` those of release 1.2 (``make views-1.2``), ``views/1.1/`` those of release 1.1 (``make
+eco-views``) and ``views/`` those of release 1.0 (``make views``).
 
 ==========================================  ==============================================
 file                                        contents
 ==========================================  ==============================================
-``views/1.3/tpg_quadrant.lef``              abstract
-``views/1.3/tpg_quadrant_ss.lib``           timing model of mode func, SS
-``views/1.3/tpg_quadrant_ff.lib``           timing model of mode func, FF
-``views/1.3/tpg_quadrant_test_ss.lib``      timing model of mode shift, SS
-``views/1.3/tpg_quadrant_test_ff.lib``      timing model of mode shift, FF
-``views/1.3/tpg_quadrant.pins``             pin order
-``views/1.3/tpg_quadrant_spares.csv``       spare list (section Spare cells)
-``build/flow/views_1_3/tpg_quadrant.v``     final netlist
-``build/flow/views_1_3/tpg_quadrant.spef``  final parasitics, the file that sign-off times
-``build/flow/views_1_3/tpg_quadrant.gds``   merged layout
-``build/flow/views_1_3/sdc/``               constraints of modes func, shift and capture
+``views/1.4/tpg_quadrant.lef``              abstract
+``views/1.4/tpg_quadrant_ss.lib``           timing model of mode func, SS
+``views/1.4/tpg_quadrant_ff.lib``           timing model of mode func, FF
+``views/1.4/tpg_quadrant_test_ss.lib``      timing model of mode shift, SS
+``views/1.4/tpg_quadrant_test_ff.lib``      timing model of mode shift, FF
+``views/1.4/tpg_quadrant.pins``             pin order
+``views/1.4/tpg_quadrant_spares.csv``       spare list with the used cells marked (section Spare cells)
+``views/1.4/tpg_quadrant_spare_map.csv``    register or gate that each used spare cell builds
+``build/flow/views_1_4/tpg_quadrant.v``     final netlist
+``build/flow/views_1_4/tpg_quadrant.spef``  final parasitics, the file that sign-off times
+``build/flow/views_1_4/tpg_quadrant.gds``   merged layout
+``build/flow/views_1_4/sdc/``               constraints of modes func, shift and capture
 ==========================================  ==============================================
 
 Abstract
@@ -441,13 +447,14 @@ the scan chains unless the change also restitches a chain, and the layout check 
 the spare list.
 
 Release 1.3 was sized on the weakness of the crossing number after an alignment (section Loading
-order): a header flag for it, set by a write of ``CROSSING_OFFSET``, cleared at each alignment and
-loaded at the TWR slot-0 edge, takes two flops, about five gates and one AND-OR term into bit 25 of
-the framer's upper field at word 0. Run r13 gives the groups within reach of ``config_regs``, the
-slot control and the framer's upper-field register. Release 1.4 makes that change with the alignment
-parity of bit 26 added, three flops and about fifteen gates taken from the spare groups. Its sources
-are patched and tested (``make check-1.4``), but the metal-only layout change is not made yet, so
-the chip still takes release 1.3, whose frames carry neither bit.
+order). Release 1.4 makes that change with 21 cells of groups 32, 33, 46 and 59: three flops, for the
+flag, its TWR copy and the alignment parity, and 18 gates, including one AND-OR term ahead of each of
+bits 25 and 26 of the framer's upper field at word 0 (r15). Each used flop is on the nearest leaf of
+the ungated clk_core tree, 2.1 to 14.1 um away, and is stitched into the chain hop beside it with an
+inverter after it, so every other flop keeps its chain polarity. The used cells keep their spare
+names. ``views/1.4/tpg_quadrant_spare_map.csv`` pairs each with the register or gate of the patched
+RTL that it builds, and a tool that pairs the netlist with the RTL by name needs it. The spare list of
+release 1.4 marks the used cells, and the other 68 groups are untouched for later changes.
 
 Power
 -----
@@ -586,4 +593,7 @@ The largest difference is 16.8 ps, lane input setup at FF in mode func.
 
 ``make views-1.3-check`` holds the views of release 1.3 to the flat release 1.3 database in the same
 way. Its figures equal those of release 1.2 above within 0.2 ps, and the largest difference is 17.0 ps,
-lane input setup at FF in mode func (r13).
+lane input setup at FF in mode func (r13). ``make views-1.4-check`` does the same for release 1.4: its
+figures are within 0.6 ps of those of release 1.3 but for the flat scan ports at SS in mode shift,
+which moved by up to 2.2 ps with the three stitched flops, and the largest difference is 17.0 ps,
+``scan_in`` setup at FF in mode shift (r15).

@@ -174,3 +174,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 7,119
      - ``r14_release.rst``
+   * - r15
+     - a20fba5
+     - release 1.4, metal-only change on release 1.3, ``make signoff --record`` for releases 1.0 to 1.4, fresh clone
+     - 48,082
+     - +43.1
+     - 0
+     - +3.1 (FF, capture)
+     - 0
+     - 0
+     - 7,119
+     - ``r15_metal_eco.rst``

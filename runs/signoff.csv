@@ -44,6 +44,21 @@ tpg_quadrant_1_3,setup_slack_ns,0.044106
 tpg_quadrant_1_3,synth_cells,38401
 tpg_quadrant_1_3,timed_endpoints,49896
 tpg_quadrant_1_3,wire_length_um,452537
+tpg_quadrant_1_4,bench_latency_cycles,15
+tpg_quadrant_1_4,bench_towers_per_crossing,84
+tpg_quadrant_1_4,cell_area_um2,7118.54
+tpg_quadrant_1_4,core_area_um2,30423.4
+tpg_quadrant_1_4,die_area_um2,32041.5
+tpg_quadrant_1_4,excepted_endpoints,1667
+tpg_quadrant_1_4,exceptions,17
+tpg_quadrant_1_4,hold_slack_ns,0.003129
+tpg_quadrant_1_4,max_delays_ns,0.891
+tpg_quadrant_1_4,period_ns,0.891
+tpg_quadrant_1_4,power_mw,39.5362
+tpg_quadrant_1_4,setup_slack_ns,0.043126
+tpg_quadrant_1_4,synth_cells,38463
+tpg_quadrant_1_4,timed_endpoints,49914
+tpg_quadrant_1_4,wire_length_um,453086
 tpg_quadrant_eco,bench_latency_cycles,15
 tpg_quadrant_eco,bench_towers_per_crossing,84
 tpg_quadrant_eco,cell_area_um2,6945.33
