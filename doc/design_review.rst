@@ -413,4 +413,7 @@ capture of release 1.4 (T2)        deposit paired through the spare map, 4     a
                                    fails without the map (r15)
 metal change of release 1.4        21 spare cells, frozen base_layers, equiv   a20fba5
                                    and goals pass, 49 nets rerouted (r15)
+release 1.4 (release run)          SIGNOFF PASS of the five configurations     8468a3f
+                                   under the release bars, every own check
+                                   passed, figures as in r15 (r16)
 =================================  ==========================================  ========

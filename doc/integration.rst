@@ -30,7 +30,8 @@ views-1.2-check`` included. "r13" is run r13, in which ``make signoff`` from a f
 f7d16a4 did the same for the four releases, ``make views-1.3`` and ``make views-1.3-check`` included.
 Run r14, the release run at commit 6c0c3e8, gave the same figures. "r15" is run r15, in which ``make
 signoff`` from a fresh clone at commit a20fba5 did the same for the five releases, ``make views-1.4``
-and ``make views-1.4-check`` included.
+and ``make views-1.4-check`` included. Run r16, the release run at commit 8468a3f, gave the same
+figures.
 
 Hand-off views
 --------------

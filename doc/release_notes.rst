@@ -11,6 +11,101 @@ rows in ``runs/signoff.csv``.
 A figure in the section of a release is from its release run unless another
 run is named.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 8468a3f. It puts the alignment parity into header
+bit 26 of word 0 and the crossing-number-set flag into bit 25, and makes bit
+12 of ``CROSSING_OFFSET`` a write-only parity qualifier ("tpg_quadrant
+specification", section Link frame). A receiver can then tell the frames
+whose crossing number is not yet the orbit position. The change is made in
+metal and vias alone on the release 1.3 database, with 21 of its spare cells,
+by a scripted stage (``make metal-eco``): no cell is added, removed, moved or
+resized, and fill is unchanged. The RTL, model, bench and vectors are a
+patch on the release 1.2 sources (``eco/release_1_4.patch``), and the
+sign-off configuration is ``signoff/tpg_quadrant_1_4.toml``. The sources,
+scripts, constraints and configurations of releases 1.0 to 1.3 are
+unchanged, and so are their record rows.
+
+Run r15, ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at
+commit a20fba5, rebuilt the five releases, ran the five sign-off
+configurations and every own check on the five databases, and wrote the
+record rows of release 1.4 (``runs/r15_metal_eco.rst``) in 115
+minutes. The release run r16, ``make signoff SIGNOFF_FLAGS=--release`` from
+a fresh clone at commit 8468a3f, did the same under the release bars in
+80 minutes: the five configurations SIGNOFF PASS with nothing open,
+every record figure within its bounds and every own check passed
+(``runs/r16_release.rst``).
+
+Closed in this release:
+
+- The window after an alignment, in which frames carry a crossing number
+  that is not the orbit position, is now marked in every frame by bit 25,
+  and bit 26 tells the alignments apart, so that a write measured before a
+  realign does not set the flag. The hole that is left, two alignments
+  between the frame that software reads and the write's completion, is
+  stated in the specification.
+- The ring reset's clear is stated as a clear of flag and parity, not a
+  write, and the power-up order that leaves the parity at 0 is stated
+  (section Resets).
+- The 21 used spare cells are taken by query from the spare list, nearest
+  their anchor registers, and the stage writes the spare list with the used
+  cells marked, the release 1.4 chain file and a map from each used cell to
+  the register or gate that it builds.
+- ``[frozen]`` of release 1.4 keeps base_layers, pins, pin order and
+  outline of the release 1.3 DEF, and the goals allow no cell added,
+  removed, resized or moved and at most 49 nets rerouted. ``make equiv-1.4``
+  proves the netlist against the patched RTL.
+- The capture simulation pairs the used flops through the map, with capture
+  seeds searched again on the release 1.4 chain file, and the reset
+  simulation reads 0x09 and both header bits after each reset alone.
+- The SRAM access edges are stated in the specification from the arbiter's
+  rule, and the case ``lut_edge`` catches mutant 19 of the second draw.
+
+Hand-off views of release 1.4, the handed-off database:
+
+=============================  ==============================================  ======================================
+view                           file                                            make target
+=============================  ==============================================  ======================================
+abstract                       ``views/1.4/tpg_quadrant.lef``                  ``make views-1.4``
+timing model at SS             ``views/1.4/tpg_quadrant_ss.lib``               ``make views-1.4``
+timing model at FF             ``views/1.4/tpg_quadrant_ff.lib``               ``make views-1.4``
+test-mode timing model at SS   ``views/1.4/tpg_quadrant_test_ss.lib``          ``make views-1.4``
+test-mode timing model at FF   ``views/1.4/tpg_quadrant_test_ff.lib``          ``make views-1.4``
+pin order                      ``views/1.4/tpg_quadrant.pins``                 ``make views-1.4``
+spare list                     ``views/1.4/tpg_quadrant_spares.csv``           ``make metal-eco``
+spare map                      ``views/1.4/tpg_quadrant_spare_map.csv``        ``make metal-eco``
+netlist                        ``build/flow/views_1_4/tpg_quadrant.v``         ``make views-1.4``
+parasitics                     ``build/flow/views_1_4/tpg_quadrant.spef``      ``make views-1.4``
+layout                         ``build/flow/views_1_4/tpg_quadrant.gds``       ``make views-1.4``
+constraints                    ``build/flow/views_1_4/sdc/``                   ``make views-1.4``
+insertion and skew report      ``runs/r16_clock_latency_skew.txt``             ``make clock-report STAGE=metal_eco``
+=============================  ==============================================  ======================================
+
+Left open in this release:
+
+- A second mutant draw (``signoff run signoff/tpg_quadrant_1_4.toml --only
+  mutants --seed 2``, outside ``make signoff``) catches 29 of 30, and 17 of
+  20 in control logic, mutant 19 of the release 1.2 draw among them. Four
+  survivors, all in release 1.0 logic, change no output in any run that the
+  specification allows:
+
+  * the map SRAM's chip enable held high, since every word that the datapath
+    uses is read again at the edge before its use, and the extra reads reach
+    only pipeline slots that ``twr_valid`` removes,
+  * the window select strobe loaded in every cycle, since the request
+    address is stable long before the access starts,
+  * the framer's frame-active condition loaded at every core edge, since the
+    one link edge between two load edges sees the same value,
+  * the sorter gate held open, since the list it would keep differs only
+    after an empty crossing, whose list is never sent.
+
+- The bench places no ring reset inside the one or two cycles in which the
+  framer takes bit 26 of word 0, which the specification states.
+- Setup at SS is 1.0 ps lower than in release 1.3, +43.1 ps on the same path
+  from ``restart_in``, whose QN net gained coupling from a rerouted tap
+  beside it (run record r15).
+
 Release 1.3
 -----------
 
@@ -62,7 +157,7 @@ Closed in this release:
   that is not the orbit position, is stated in the specification and the
   integration notes, and listed as open.
 
-Hand-off views of release 1.3, the handed-off database:
+Hand-off views of release 1.3:
 
 =============================  ==============================================  ======================================
 view                           file                                            make target
@@ -213,6 +308,20 @@ Closed in this release:
 - Test-mode timing models at SS and FF give the chip the ``scan_in`` checks
   and the ``clk_scan`` to ``scan_out`` arcs, and ``make eco-views-check``
   holds them to flat timing in mode shift.
+
+Left open in this release:
+
+- The FF timing model reads +25.6 ps of hold at the lane inputs against
+  +29.4 ps flat (views check, run r09), so a top timed with it sees less
+  hold than the block has.
+- Sign-off reads func setup at TT and FF 1.0 and 0.3 ps lower on the ECO
+  database than on release 1.0, on the same path with the same delays. The
+  register taken for the mean clock arrival of the port budgets changed,
+  while the mean moved by 0.004 ps through coupling onto 31 clock nets (run
+  r09).
+- The test-mode models carry ``clk_scan`` arcs to ``link_data`` and
+  ``ring_out``, which mode shift excepts, so a chip taking release 1.1 must
+  except them itself. Those of release 1.2 and later do not.
 
 Release 1.0 and its configuration (``signoff/tpg_quadrant.toml``) are
 unchanged. ``make signoff`` rebuilds and signs off release 1.0 before the

@@ -185,3 +185,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 7,119
      - ``r15_metal_eco.rst``
+   * - r16
+     - 8468a3f
+     - release 1.4, ``make signoff`` with the release bars for releases 1.0 to 1.4, fresh clone
+     - 48,082
+     - +43.1
+     - 0
+     - +3.1 (FF, capture)
+     - 0
+     - 0
+     - 7,119
+     - ``r16_release.rst``
