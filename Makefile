@@ -12,7 +12,9 @@ SIGNOFF_FLAGS ?=
 all: place
 
 # FLOW
-synth floorplan pdn place ir:
+# Releases 1.0 and 1.1 are built from the copy of the sources that source-1.0 writes.
+.PHONY: source-1.0
+source-1.0 synth floorplan pdn place ir:
 	$(FLOW) $@
 
 # EQUIVALENCE
@@ -114,14 +116,15 @@ clock-report gating-report cell-report:
 	$(FLOW) $@
 
 # CHECKS
-# The model tests of the release sources and of the patched copies of releases 1.2 and 1.4.
+# The model tests of the project's sources and of the patched copies of releases 1.0, 1.2 and 1.4.
 # Each in its own run, since all import a model of the same name.
-test: source-1.2 source-1.4
+test: source-1.0 source-1.2 source-1.4
 	python3 -m pytest -q tests
+	python3 -m pytest -q $(BUILD)/release_1_0/tests
 	python3 -m pytest -q $(BUILD)/release_1_2/tests
 	python3 -m pytest -q $(BUILD)/release_1_4/tests
 
-check:
+check: source-1.0
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/checks
 
 # The same checks on the patched sources of release 1.2.

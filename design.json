@@ -77,9 +77,9 @@
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_ring",
-      "+test=random_1",
-      "+test=random_2",
-      "+test=scan_mode"
+      "+test=random_1,random_2",
+      "+test=scan_mode",
+      "+test=crossing_wrap,offset_edge,offset_resets,flag_edge,flag_alignment,flag_realign,lut_edge,offset_capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,17 +7,28 @@ SHELL := /bin/bash
 DESIGN := tpg_quadrant
 BUILD ?= $(ROOT)/build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
 FLOW_BUILD = $(BUILD)
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
-export ROOT DESIGN PLATFORM_DIR THREADS RTL_FILES FLOW_BUILD
+export ROOT DESIGN PLATFORM_DIR THREADS FLOW_BUILD
+
+# SOURCES
+# The project's sources are those of release 2.0. Releases 1.0 and 1.1 are built from a copy of them in
+# which eco/release_1_0.patch restores the release 1.0 sources, and their stages read the RTL list from
+# the copy's design description, which names the copies by their path from the project's root.
+SOURCE_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
+RELEASE_SOURCES := $(addprefix $(ROOT)/,$(SOURCE_FILES)) $(wildcard $(ROOT)/tb/*.sv) $(wildcard $(ROOT)/model/*.py) \
+	$(shell find $(ROOT)/tests/cases -type f | sort) $(ROOT)/tests/test_model.py $(ROOT)/design.json
+R10_PATCH := $(ROOT)/eco/release_1_0.patch
+R10_DIR = $(BUILD)/release_1_0
+R10_PREFIX = $(shell realpath -m --relative-to=$(ROOT) $(R10_DIR))
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(R10_DIR)/design.json'))['files']))")
 
 # INPUTS
 FLOW_FILES := $(ROOT)/flow/Makefile $(ROOT)/tools/tools.mk
 SDC_FILES := $(wildcard $(ROOT)/constraints/*.sdc)
 LAYOUT_FILES := $(FLOW_FILES) $(ROOT)/flow/settings.tcl $(ROOT)/flow/checks.tcl
 
-SYNTH_INPUTS := $(addprefix $(ROOT)/,$(RTL_FILES)) $(ROOT)/design.json $(SDC_FILES) $(ROOT)/tools/synth.tcl $(FLOW_FILES)
+SYNTH_INPUTS = $(addprefix $(ROOT)/,$(RTL_FILES)) $(R10_DIR)/design.json $(SDC_FILES) $(ROOT)/tools/synth.tcl $(FLOW_FILES)
 FLOORPLAN_INPUTS := $(BUILD)/synth/$(DESIGN).v $(LAYOUT_FILES) $(SDC_FILES) \
 	$(ROOT)/flow/floorplan.tcl $(ROOT)/flow/scan_swap.tcl $(ROOT)/scripts/floorplan.py
 PDN_INPUTS := $(BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_FILES) $(ROOT)/flow/pdn.tcl
@@ -49,11 +60,17 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan pdn place ir equiv clean
+.PHONY: source-1.0 synth floorplan pdn place ir equiv clean
+
+# RELEASE 1.0 SOURCES
+source-1.0:
+	$(call stage,release_1_0,$(RELEASE_SOURCES) $(R10_PATCH) $(ROOT)/scripts/eco_source.py $(FLOW_FILES),\
+		python3 scripts/eco_source.py --patch $(R10_PATCH) --out $(R10_DIR) --prefix $(R10_PREFIX) \
+		rtl tb model tests/cases tests/test_model.py design.json,$(R10_DIR)/design.json)
 
 # STAGES
-synth:
-	$(call stage,synth,$(SYNTH_INPUTS),STAGE_DIR=$(BUILD)/synth $(SYNTH_RUN),$(BUILD)/synth/$(DESIGN).v)
+synth: source-1.0
+	$(call stage,synth,$(SYNTH_INPUTS),STAGE_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN),$(BUILD)/synth/$(DESIGN).v)
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(call PNR_RUN,flow/floorplan.tcl) && CHECK_STAGE=floorplan $(call PNR_RUN,flow/checks.tcl),$(BUILD)/floorplan/$(DESIGN).odb)

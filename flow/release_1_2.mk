@@ -5,18 +5,17 @@ include $(ROOT)/tools/registers.mk
 R12_FILES := $(ROOT)/flow/release_1_2.mk $(ROOT)/tools/registers.mk
 
 # RELEASE 1.2 SOURCES
-# The patch in eco/ is applied to a copy of the release sources in the build folder, whose design.json
-# names the copies by their path from the project's root, as the sign-off configuration reads them.
+# eco/release_1_0.patch and then the release 1.2 patch are applied to a copy of the project's sources in
+# the build folder, whose design.json names the copies by their path from the project's root, as the
+# sign-off configuration reads them.
 R12_PATCH := $(ROOT)/eco/release_1_2.patch
 R12_DIR = $(BUILD)/release_1_2
 R12_PREFIX = $(shell realpath -m --relative-to=$(ROOT) $(R12_DIR))
-R12_SOURCES := $(addprefix $(ROOT)/,$(RTL_FILES)) $(wildcard $(ROOT)/tb/*.sv) $(wildcard $(ROOT)/model/*.py) \
-	$(shell find $(ROOT)/tests/cases -type f | sort) $(ROOT)/tests/test_model.py $(ROOT)/design.json
 
 .PHONY: source-1.2
 source-1.2:
-	$(call stage,release_1_2,$(R12_SOURCES) $(R12_PATCH) $(ROOT)/scripts/eco_source.py $(FLOW_FILES) $(R12_FILES),\
-		python3 scripts/eco_source.py --patch $(R12_PATCH) --out $(R12_DIR) --prefix $(R12_PREFIX) \
+	$(call stage,release_1_2,$(RELEASE_SOURCES) $(R10_PATCH) $(R12_PATCH) $(ROOT)/scripts/eco_source.py $(FLOW_FILES) $(R12_FILES),\
+		python3 scripts/eco_source.py --patch $(R10_PATCH) --patch $(R12_PATCH) --out $(R12_DIR) --prefix $(R12_PREFIX) \
 		rtl tb model tests/cases tests/test_model.py design.json,$(R12_DIR)/design.json)
 
 # SYNTHESIS OF RELEASE 1.2

@@ -12,8 +12,8 @@ R14_PREFIX = $(shell realpath -m --relative-to=$(ROOT) $(R14_DIR))
 
 .PHONY: source-1.4
 source-1.4:
-	$(call stage,release_1_4,$(R12_SOURCES) $(R12_PATCH) $(R14_PATCH) $(ROOT)/scripts/eco_source.py $(FLOW_FILES) $(R14_FILES),\
-		python3 scripts/eco_source.py --patch $(R12_PATCH) --patch $(R14_PATCH) --out $(R14_DIR) --prefix $(R14_PREFIX) \
+	$(call stage,release_1_4,$(RELEASE_SOURCES) $(R10_PATCH) $(R12_PATCH) $(R14_PATCH) $(ROOT)/scripts/eco_source.py $(FLOW_FILES) $(R14_FILES),\
+		python3 scripts/eco_source.py --patch $(R10_PATCH) --patch $(R12_PATCH) --patch $(R14_PATCH) --out $(R14_DIR) --prefix $(R14_PREFIX) \
 		rtl tb model tests/cases tests/test_model.py design.json,$(R14_DIR)/design.json)
 
 # SYNTHESIS OF RELEASE 1.4

@@ -8,6 +8,7 @@ import tpg_model as tm  # noqa: E402
 CORE_PS = 891
 FAST_RING_PS = 4158          # six ring cycles per crossing, so writes issued at one slot offset land alike
 SLOW_RING_PS = 20000
+EDGE_RING_PS = 3 * CORE_PS   # whole core cycles per ring cycle, so every write takes the same core edges
 RING_LATENCY = 20            # ring cycles from the last request byte to the response, upper bound for planning
 RING_GAP = 3                 # idle ring cycles after every response
 HANDSHAKE_RESET = 2          # ring cycles from the last byte of a request to a core reset that meets its handshake
@@ -53,6 +54,7 @@ class Run:
         self.hold_cycle = None
         self.scan = False
         self.alignments = []             # t0 that every alternative must align on
+        self.spans = []                  # (event, earliest time, latest time) of loosely timed writes
 
     # STIM
 
@@ -235,6 +237,13 @@ class Run:
     def setup_map(self, address, word):
         self.setup_sram(tm.map_write(address, word))
 
+    def offset_write(self, value, setup=False, deadline=None):
+        """CROSSING_OFFSET write; in setup it lands before the next stim cycle if accepted."""
+        reply, effect = self.access(tm.register_write(tm.REG_CROSSING_OFFSET, value), deadline=deadline)
+        if setup and effect is not None:
+            self.events.append(tm.Event(self.hold_cycle + 1, "register", effect[1:]))
+        return reply[3]
+
     def readback(self, words):
         for k in range(words):
             address = tm.REG_READBACK + k
@@ -245,6 +254,19 @@ class Run:
         packet = tm.register_read(address)
         self.transact(packet, tm.response(packet, tm.STATUS_DONE, self.target.register_value(address)),
                       deadline=deadline)
+
+    def loose_write(self, wait, address, value, status=tm.STATUS_DONE):
+        """Register write in traffic on the fast ring, taken as complete anywhere in its span."""
+        self.wait_until(wait)
+        reply, effect = self.access(tm.register_write(address, value))
+        assert reply[3] == status
+        if effect is None:
+            return None
+        earliest, latest = loose_span(wait, self.ratio)
+        event = tm.Event((earliest + latest) // 2, "register", effect[1:])
+        self.events.append(event)
+        self.spans.append((event, earliest, latest))
+        return event
 
     def first_crossing_after(self, c0s, cycle):
         return next(i for i, c0 in enumerate(c0s) if c0 >= cycle)
@@ -274,6 +296,12 @@ class Run:
             for index, byte in enumerate(value.to_bytes(4, "big")):
                 kind, argument, _ = self.ring[line + 4 + index]
                 self.ring[line + 4 + index] = (kind, argument, byte)
+        for bound in (1, 2):
+            moved = {id(span[0]): tm.Event(span[bound], span[0].kind, span[0].args) for span in self.spans}
+            events = [moved.get(id(event), event) for event in self.event_list(0)]
+            if tm.simulate(self.pins, self.link_phase, events, self.phase_detects[0]).link_data != \
+                    results[0].link_data:
+                raise tm.AmbiguousTiming(f"{self.name}: a write lands differently within its span")
         for result in results:
             found = {(epoch.t0, epoch.decision) for epoch in result.epochs}
             for t0 in self.alignments:
@@ -541,7 +569,12 @@ def case_ring_access():
     for packet in (tm.request(0, 6, 0, 0), tm.request(0, 7, 0, 0x12), tm.lut_write(12, 3, 0x1234),
                    tm.lut_read(15, 0), tm.map_write(64, rng.getrandbits(256)), tm.map_read(0xFF),
                    tm.register_write(0x09, 5), tm.register_write(0x1C, 5), tm.register_write(0x30, 5)):
-        reply, _ = run.access(packet)
+        reply, effect = run.access(packet)
+        if packet[2] == tm.REG_CROSSING_OFFSET:
+            # CROSSING_OFFSET is assigned from release 1.2, so this write lands and every frame carries it
+            assert reply[3] == tm.STATUS_DONE
+            run.events.append(tm.Event(run.hold_cycle + 1, effect[0], effect[1:]))
+            continue
         assert reply[3] == tm.STATUS_ERROR
 
     # packets for other nodes and responses pass through
@@ -1041,9 +1074,456 @@ def case_random_2():
     return random_case("random_2", 2222, 1, 3, 60)
 
 
+# CROSSING NUMBER AND OFFSET
+
+def empty_run(run, first_marker, crossings, data_at):
+    """Crossings on one grid, with data only in the indices of data_at; the others send no marker."""
+    c0s = [first_marker + 1 + tm.SLOTS * index for index in range(crossings)]
+    for index in data_at:
+        run.crossing(c0s[index], ALL)
+    run.ensure(c0s[-1] + tm.SLOTS)
+    return c0s
+
+
+def case_crossing_wrap():
+    run = Run("crossing_wrap", 1414)
+    standard_setup(run, codes=4)
+    run.sync()
+
+    # offset 0: the number is the count, through its own wrap from 3563 to 0
+    first = grid_marker(run, len(run.pins) + 16)
+    wrap = tm.ORBIT_CROSSINGS + 1
+    data = list(range(4)) + list(range(wrap - 7, wrap + 7))
+    c0s = empty_run(run, first, wrap + 8, data)
+
+    # core reset, then the writes to 0x09 while the counter is not aligned
+    fall = c0s[-1] + 40
+    run.core_reset(fall, 40)
+    run.idle(30)
+    run.hold()
+    run.wait_until(fall + 50)
+    for value, status, kept in ((3563, tm.STATUS_DONE, 3563), (3564, tm.STATUS_ERROR, 3563),
+                                (4095, tm.STATUS_ERROR, 3563), (0x00001005, tm.STATUS_DONE, 5),
+                                (0xFFFFFDEC, tm.STATUS_ERROR, 5), (0xABCDE000 | 3558, tm.STATUS_DONE, 3558)):
+        assert run.offset_write(value, setup=True) == status
+        assert run.target.register_value(tm.REG_CROSSING_OFFSET) == kept
+        run.read_register(tm.REG_CROSSING_OFFSET)
+    run.sync()
+
+    # offset 3558: the number wraps after six frames, all of them data frames
+    first = grid_marker(run, len(run.pins) + 16)
+    c0s = run.traffic(first, [ALL] * 15)
+    run.idle(c0s[-1] + 60 - len(run.pins))
+    return run
+
+
+EDGE_PAIRS = 28
+EDGE_PAIR_SPACING = 249      # core cycles, a multiple of 3 that is 25 mod 28, so the pairs meet every slot
+EDGE_OFFSET_DELAY = 123      # core cycles from a page write to its offset write, 11 mod 28
+
+
+def edge_completions(packet):
+    """Cycles d after a wait line for W whose starting edge W + d may complete the register write."""
+    ratio = EDGE_RING_PS // CORE_PS
+    completions = set()
+    # The first byte goes out at the first ring edge after the core edge that starts W - 1, which
+    # follows one of the next three core edges. The generator does not know which.
+    for phase in range(ratio):
+        request = phase - 1 + ratio * (len(packet) + tm.REQUEST_RING_EDGES)
+        completions.update(request + edges for edges in tm.WRITE_CORE_EDGES)
+    return sorted(completions)
+
+
+def case_offset_edge():
+    run = Run("offset_edge", 1515, ring_period=EDGE_RING_PS)
+    standard_setup(run, codes=4, pages=(0, 1))
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16)
+    start = first + 200
+    start += (-start) % 3
+    waits = [start + EDGE_PAIR_SPACING * pair for pair in range(EDGE_PAIRS)]
+    crossings = (waits[-1] + EDGE_PAIR_SPACING - first) // tm.SLOTS + 2
+    c0s = empty_run(run, first, crossings, [i for i in range(crossings) if i < 3 or i % 8 == 0])
+    run.idle(c0s[-1] + 60 - len(run.pins))
+
+    # A page write and an offset write 123 cycles later complete 11 edges apart relative to their
+    # crossings, so the page shows the edge on which each pair completes. Over the 28 pairs the page
+    # write meets every slot, so one pair completes at c0 - 1 and c0 + 10 and one at c0 and c0 + 11.
+    writes = []
+    for pair, wait in enumerate(waits):
+        page = (pair + 1) % 2
+        offset = 100 * (pair + 1)
+        run.wait_until(wait)
+        run.access(tm.register_write(tm.REG_CONTROL, page))
+        run.wait_until(wait + EDGE_OFFSET_DELAY)
+        assert run.offset_write(offset) == tm.STATUS_DONE
+        writes += [(wait, tm.REG_CONTROL, page), (wait + EDGE_OFFSET_DELAY, tm.REG_CROSSING_OFFSET, offset)]
+    run.read_register(tm.REG_CROSSING_OFFSET)
+
+    # every wait is a multiple of 3, so all writes share one ring phase and one completion
+    completions = edge_completions(tm.register_write(tm.REG_CROSSING_OFFSET, 0))
+    run.alternatives = len(completions)
+    run.alternative_events.append(lambda alternative: [
+        tm.Event(wait + completions[alternative] + 1, "register", (address, value))
+        for wait, address, value in writes])
+    return run
+
+
+def case_offset_resets():
+    run = Run("offset_resets", 1616)
+    standard_setup(run, codes=4)
+    assert run.offset_write(1000, setup=True) == tm.STATUS_DONE
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16)
+    c0s = run.traffic(first, [ALL] * 6)
+
+    # realign by CONTROL[1] in quiet crossings: the count restarts and the offset stays
+    quiet = c0s[-1] + tm.SLOTS
+    grid = [quiet + tm.SLOTS * i for i in range(14)]
+    run.ensure(grid[-1] + tm.SLOTS)
+    issue = grid[1] + 20
+    run.wait_until(issue)
+    run.access(tm.register_write(tm.REG_CONTROL, 2))
+    applies = run.first_crossing_after(grid, issue + int(7 * run.ratio))
+    run.alternatives = 5
+    run.alternative_events.append(
+        lambda alternative: [tm.Event(grid[applies + alternative], "register", (tm.REG_CONTROL, 2))])
+    first = grid_marker(run, grid[-1] + 11)
+    if run.ring_time + 40 > first:
+        raise ValueError("new grid too early")
+    c0s = run.traffic(first, [ALL] * 8)
+
+    # core reset alone: an offset write in the first ring cycle after it ends lands before the new
+    # alignment, and the count restarts from it
+    fall = c0s[5] + 33
+    length = 60
+    run.core_reset(fall, length)
+    rise = fall + length
+    run.wait_until(rise + 1)
+    assert run.offset_write(2000, deadline=tm.RESPONSE_DEADLINE) == tm.STATUS_DONE
+    run.events.append(tm.Event(int(run.ring_time), "register", (tm.REG_CROSSING_OFFSET, 2000)))
+    run.read_register(tm.REG_CROSSING_OFFSET, deadline=tm.RESPONSE_DEADLINE)
+    first = grid_marker(run, int(run.ring_time) + 40)
+    c0s = run.traffic(first, [ALL] * 12)
+    word0 = [c0 + tm.WORD0_DELAY for c0 in c0s]
+
+    # link reset alone: the frames it stops are still counted
+    fall = word0[3] + 9
+    rise = link_release(run, word0[6])
+    run.link_reset(fall, rise - fall)
+    run.wait_until(rise + 1)
+    run.read_register(tm.REG_CROSSING_OFFSET)
+
+    # link reset across a core reset, released after the new alignment
+    fall = word0[9] + 5
+    core_fall = fall + 40
+    run.core_reset(core_fall, 30)
+    first = grid_marker(run, core_fall + 30 + 20)
+    c0s = run.traffic(first, [ALL] * 18)
+    word0 = [c0 + tm.WORD0_DELAY for c0 in c0s]
+    rise = link_release(run, word0[5])
+    run.link_reset(fall, rise - fall)
+    run.wait_until(rise + 1)
+    run.read_register(tm.REG_CROSSING_OFFSET)
+
+    # ring reset alone after the TWR stage has taken slot 0: the offset is 0 from the next frame,
+    # and the count runs on
+    issue = c0s[12] + 12
+    run.wait_until(issue)
+    run.ring_reset(6)
+    run.events.append(tm.Event(issue + 9, "ring_reset"))
+    run.silent(tm.register_write(tm.REG_CROSSING_OFFSET, 3000))
+    run.ring_idle(2)
+    run.read_register(tm.REG_CROSSING_OFFSET)
+    run.idle(c0s[-1] + 60 - len(run.pins))
+    return run
+
+
+def case_offset_capture():
+    run = Run("offset_capture", 1717)
+    run.start()
+    run.hold()
+    run.ring_idle(16)
+    assert run.offset_write(2345, setup=True) == tm.STATUS_DONE
+    run.setup_write(tm.REG_LANE_MASK, 0x5A5)
+    for address in (tm.REG_CROSSING_OFFSET, tm.REG_LANE_MASK):
+        run.read_register(address, deadline=tm.RESPONSE_DEADLINE)
+    run.sync()
+    run.idle(40)
+
+    # capture mode with rst_ring_n low across the switch keeps the offset
+    run.enter_scan(reset_cycles=6)
+    run.ring_idle(4)
+    run.read_register(tm.REG_CROSSING_OFFSET, deadline=tm.RESPONSE_DEADLINE)
+    for value, status in ((4095, tm.STATUS_ERROR), (0x00001005, tm.STATUS_DONE), (3564, tm.STATUS_ERROR)):
+        assert run.offset_write(value, deadline=tm.RESPONSE_DEADLINE) == status
+        run.read_register(tm.REG_CROSSING_OFFSET, deadline=tm.RESPONSE_DEADLINE)
+
+    # a ring reset in capture mode clears nothing
+    run.ring_reset(8)
+    run.ring_idle(2)
+    for address in (tm.REG_CROSSING_OFFSET, tm.REG_LANE_MASK):
+        run.read_register(address, deadline=tm.RESPONSE_DEADLINE)
+    return run
+
+
+# CROSSING-NUMBER-SET FLAG AND ALIGNMENT PARITY
+
+LOOSE_WAIT = 30              # core cycles from the wait line to slot 0 of the crossing whose middle the write meets
+FLAG_PAIR_SPACING = 417      # core cycles, a multiple of 3 that is 25 mod 28, so the timed writes meet every slot
+RING_RESET_DELAY = 6         # core cycles from the wait line of a ring reset to the edge after its clear, edge ring
+
+
+def loose_span(wait, ratio):
+    """Earliest and latest event time of a 7-byte register write whose wait line is at `wait`."""
+    earliest = wait - 1 + ratio * (7 + tm.REQUEST_RING_EDGES) + tm.WRITE_CORE_EDGES[0]
+    latest = earliest + ratio + tm.WRITE_CORE_EDGES[1] - tm.WRITE_CORE_EDGES[0]
+    return int(earliest) - 1, int(latest) + 3
+
+
+def offset_value(offset, parity):
+    return offset | (parity << tm.OFFSET_PARITY_BIT)
+
+
+def case_flag_edge():
+    run = Run("flag_edge", 1818, ring_period=EDGE_RING_PS)
+    standard_setup(run, codes=4)
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16)
+    start = first + 300
+    start += (-start) % 3
+    waits = [start + FLAG_PAIR_SPACING * pair for pair in range(EDGE_PAIRS)]
+    crossings = (waits[-1] + FLAG_PAIR_SPACING - first) // tm.SLOTS + 2
+    c0s = empty_run(run, first, crossings, [i for i in range(crossings) if i < 3 or i % 8 == 0])
+    run.idle(c0s[-1] + 60 - len(run.pins))
+
+    # Each pair starts with a ring reset in the middle of a crossing, which clears offset, flag and
+    # parity. The generator knows the clear only within a few edges, and every edge of that span must
+    # give the same stream. A write with bit 12 at 0 then sets the flag and the offset in one frame. Over the 28 pairs
+    # the write meets every slot, so one pair completes at c0 + 10 and one at c0 + 11.
+    writes = []
+    for pair, wait in enumerate(waits):
+        budget = 3 * (4 + tm.WORK_EDGE + 2 + 2 * 40)
+        reset = max(c0 + 14 for c0 in c0s if c0 + 14 <= wait - budget)
+        run.wait_until(reset)
+        run.ring_reset(4)
+        event = tm.Event(reset + RING_RESET_DELAY, "ring_reset")
+        run.events.append(event)
+        run.spans.append((event, reset + 3, reset + 9))
+        run.ring_idle(tm.WORK_EDGE + 2)
+        probe = int(run.ring_time) + 3
+        probe += (-probe) % 3
+        if pair % 3 == 1:
+            # refused with the parity in force, then a read: neither sets the flag
+            run.wait_until(probe)
+            assert run.offset_write(offset_value(3564, 0)) == tm.STATUS_ERROR
+            run.read_register(tm.REG_CROSSING_OFFSET)
+        elif pair % 3 == 2:
+            # bit 12 against the parity: the offset applies and the flag stays clear
+            run.wait_until(probe)
+            value = offset_value(50 * pair, 1)
+            assert run.offset_write(value) == tm.STATUS_DONE
+            writes.append((probe, tm.REG_CROSSING_OFFSET, value))
+        run.wait_until(wait)
+        value = offset_value(100 * (pair + 1), 0)
+        assert run.offset_write(value) == tm.STATUS_DONE
+        writes.append((wait, tm.REG_CROSSING_OFFSET, value))
+    run.read_register(tm.REG_CROSSING_OFFSET)
+
+    completions = edge_completions(tm.register_write(tm.REG_CROSSING_OFFSET, 0))
+    run.alternatives = len(completions)
+    run.alternative_events.append(lambda alternative: [
+        tm.Event(wait + completions[alternative] + 1, "register", (address, value))
+        for wait, address, value in writes])
+    return run
+
+
+def case_flag_alignment():
+    run = Run("flag_alignment", 1919)
+    standard_setup(run, codes=4)
+
+    # bit 12 equals the parity before the first alignment, so the flag is set, and the first framed
+    # crossing clears it
+    assert run.offset_write(offset_value(700, 0), setup=True) == tm.STATUS_DONE
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16)
+    c0s = run.traffic(first, [ALL] * 56)
+
+    def next_crossing():
+        return next(c0 for c0 in c0s if c0 - LOOSE_WAIT >= run.ring_time + 3)
+
+    # parity 1 from here: bit 12 at 0 sets the offset only, a refused write and a read change nothing
+    run.loose_write(next_crossing() - LOOSE_WAIT, tm.REG_CROSSING_OFFSET, offset_value(1000, 0))
+    run.loose_write(next_crossing() - LOOSE_WAIT, tm.REG_CROSSING_OFFSET, offset_value(3600, 1),
+                    status=tm.STATUS_ERROR)
+    run.read_register(tm.REG_CROSSING_OFFSET)
+
+    # every lane masked, so the crossings are empty and the gated regions stay closed, then the write
+    # with the parity sets the flag
+    run.loose_write(next_crossing() - LOOSE_WAIT, tm.REG_LANE_MASK, ALL)
+    run.loose_write(next_crossing() - LOOSE_WAIT, tm.REG_CROSSING_OFFSET, offset_value(1200, 1))
+    run.loose_write(next_crossing() - LOOSE_WAIT, tm.REG_LANE_MASK, 0)
+
+    # a ring reset in mid-crossing clears flag, parity and offset, and the number is the bare count; a
+    # write with bit 12 at 0 then sets the flag
+    reset = next_crossing() + 14
+    run.wait_until(reset)
+    run.ring_reset(6)
+    event = tm.Event(reset + 9, "ring_reset")
+    run.events.append(event)
+    run.spans.append((event, reset + 3, reset + 12))
+    run.ring_idle(tm.WORK_EDGE + 2)
+    run.loose_write(next_crossing() - LOOSE_WAIT, tm.REG_CROSSING_OFFSET, offset_value(1300, 0))
+    if next_crossing() > c0s[-3]:
+        raise ValueError("first segment too short")
+
+    # a core reset in the last crossings, and a realign on a new grid after it; the offset measured
+    # before the reset carries the old parity 0 and completes after the new first frame, so the flag
+    # stays clear, and the new parity sets it
+    fall = c0s[-2] + 33
+    run.core_reset(fall, 40)
+    first = grid_marker(run, fall + 40 + 10)
+    c0s = run.traffic(first, [ALL] * 20)
+    run.loose_write(c0s[2] - LOOSE_WAIT, tm.REG_CROSSING_OFFSET, offset_value(1400, 0))
+    run.loose_write(next_crossing() - LOOSE_WAIT, tm.REG_CROSSING_OFFSET, offset_value(1500, 1))
+    if next_crossing() > c0s[-3]:
+        raise ValueError("second segment too short")
+
+    # a second core reset inside a link reset: a write right after the release sets the flag with the
+    # parity still in force, and the first framed crossing clears it again. The link is released after
+    # the new alignment, when that crossing has gone by unsent.
+    link_fall = c0s[-3] + 20
+    fall = c0s[-2] + 33
+    run.core_reset(fall, 40)
+    rise = fall + 40
+    run.wait_until(rise + 1)
+    assert run.offset_write(offset_value(1600, 1), deadline=tm.RESPONSE_DEADLINE) == tm.STATUS_DONE
+    run.events.append(tm.Event(int(run.ring_time), "register", (tm.REG_CROSSING_OFFSET, offset_value(1600, 1))))
+    first = grid_marker(run, int(run.ring_time) + 40)
+    c0s = run.traffic(first, [ALL] * 12)
+    word0 = [c0 + tm.WORD0_DELAY for c0 in c0s]
+    release = link_release(run, word0[3])
+    run.link_reset(link_fall, release - link_fall)
+    run.loose_write(max(next_crossing(), c0s[3]) - LOOSE_WAIT, tm.REG_CROSSING_OFFSET, offset_value(1700, 0))
+    run.idle(c0s[-1] + 60 - len(run.pins))
+    return run
+
+
+def case_flag_realign():
+    run = Run("flag_realign", 2020, ring_period=EDGE_RING_PS)
+    standard_setup(run, codes=4)
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16)
+    c0s = run.traffic(first, [ALL] * 220)
+    run.idle(c0s[-1] + 60 - len(run.pins))
+
+    # Realign writes that complete k + a cycles after slot 0 of a crossing, for k from -3 to 8, where a (0
+    # to 3) is the ring phase that the generator does not know, so every offset from 0 to 8 is met. A
+    # crossing that has started keeps its frame with flag and parity, and the first frame of the new
+    # alignment has flag 0 and the other parity. The two crossings after each realign send no marker, so
+    # that a write with the old parity can be timed to complete k + a cycles after the TWR slot-0 edge of
+    # the first framed crossing; the one that completes at that edge must leave the flag clear. Between
+    # realigns a write with the parity in force sets the flag again.
+    completions = edge_completions(tm.register_write(tm.REG_CONTROL, 2))
+    writes = []
+    parity = 1
+    index = 1
+
+    def timed(address, value, wait):
+        run.wait_until(wait)
+        run.access(tm.register_write(address, value))
+        writes.append((wait, address, value))
+
+    for k in range(-3, 9):
+        index += 1
+        while c0s[index] + 15 - completions[0] < run.ring_time + 3:
+            index += 1
+        wait = c0s[index] + 15 - completions[0]
+        timed(tm.REG_CROSSING_OFFSET, offset_value(100 * (k + 4), parity), wait + (-wait) % 3)
+
+        index += 3
+        while (c0s[index] + k - completions[0]) % 3 or c0s[index] + k - completions[0] < run.ring_time + 3:
+            index += 1
+        timed(tm.REG_CONTROL, 2, c0s[index] + k - completions[0])
+        for silent in (index + 1, index + 2):
+            run.set_pins(c0s[silent] - 1, mark=0)
+
+        edge = c0s[index + 4] + tm.TWR_STAGE
+        wait = edge + k - completions[0]
+        if wait % 3:
+            raise ValueError("the alignment edge lies off the ring phase")
+        timed(tm.REG_CROSSING_OFFSET, offset_value(100 * (k + 4) + 50, parity), wait)
+        parity ^= 1
+        index += 5
+    run.read_register(tm.REG_CROSSING_OFFSET)
+
+    run.alternatives = len(completions)
+    run.alternative_events.append(lambda alternative: [
+        tm.Event(wait + completions[alternative] + 1, "register", (address, value))
+        for wait, address, value in writes])
+    return run
+
+LUT_EDGE_RESETS = (0, 40, 41)    # core cycles of the reset ahead of each group of writes
+LUT_EDGE_ORDER = 2               # seed of the order of the writes in each group
+
+
+def case_lut_edge():
+    run = Run("lut_edge", 2222, ring_period=EDGE_RING_PS)
+    rng = run.rng
+    standard_setup(run, codes=4, all_enabled=True)
+    run.sync()
+    lane = 5
+    first = grid_marker(run, len(run.pins) + 16)
+    pattern = [ALL if index % 2 == 0 else ALL & ~(1 << lane) for index in range(260)]
+    c0s = run.traffic(first, pattern)
+    run.idle(c0s[-1] + 60 - len(run.pins))
+
+    # LUT writes on lane 5, which carries data only in every second crossing, so that its LUT is idle up
+    # to the edge that starts c0 + 1 of each such crossing. The k-th write of a group is taken k + a - 1
+    # edges after c0 of a crossing with data on the lane, k from -5 to 2 and a (0 to 3) the unknown ring
+    # phase, so one of them is taken at c0 - 1 and must be performed at c0 + 1, the last idle edge ahead
+    # of the reads, and the crossing must read the new word. Every reading of the lane in that crossing
+    # uses the written code. Every slot 0 of the grid falls on cycles of one parity, so the second and
+    # third groups follow core resets of 40 and 41 cycles, after which the counter aligns again on the
+    # same grid, so that the arbiter starts from a reset released on either parity. The writes of a group
+    # come in a shuffled order, since the state that an access leaves behind depends on those before.
+    completions = edge_completions(tm.lut_write(lane, 0, 0))
+    writes = []
+    index = 2
+    for group, reset in enumerate(LUT_EDGE_RESETS):
+        if reset:
+            index += 2
+            fall = c0s[index] + 33
+            run.core_reset(fall, reset)
+            index += 6
+        order = list(range(-5, 3))
+        random.Random(LUT_EDGE_ORDER + group).shuffle(order)
+        for k in order:
+            index += 2
+            while (c0s[index] - 1 + k - completions[0] < run.ring_time + 3
+                   or (c0s[index] - 1 + k - completions[0]) % 3):
+                index += 2
+            code = run.codes[lane][(group + k) % len(run.codes[lane])]
+            for slot in range(tm.SLOTS):
+                run.set_reading(c0s[index] + slot, lane, tm.make_reading(code, rng.randrange(64), rng.randrange(4)))
+            word = lut_word(rng, 12000)
+            wait = c0s[index] - 1 + k - completions[0]
+            run.wait_until(wait)
+            reply, _ = run.access(tm.lut_write(lane, code, word))
+            assert reply[3] == tm.STATUS_PENDING
+            run.target.perform()
+            writes.append((wait, (lane, code, word)))
+    run.read_register(tm.REG_ID)
+
+    run.alternatives = len(completions)
+    run.alternative_events.append(lambda alternative: [
+        tm.Event(wait + completions[alternative] + 1, "lut_taken", args) for wait, args in writes])
+    return run
+
 CASES = [case_workload, case_phase_other, case_empty_masked, case_config_change, case_ring_access,
          case_align, case_reset_core, case_reset_link, case_reset_ring, case_random_1, case_random_2,
-         case_scan_mode]
+         case_scan_mode, case_crossing_wrap, case_offset_edge, case_offset_resets, case_offset_capture,
+         case_flag_edge, case_flag_alignment, case_flag_realign, case_lut_edge]
 
 
 def main():

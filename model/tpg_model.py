@@ -25,6 +25,7 @@ REG_THR_MIN = 0x05
 REG_THR_PROMPT = 0x06
 REG_THR_DELAYED = 0x07
 REG_FRACTIONS = 0x08
+REG_CROSSING_OFFSET = 0x09
 REG_WINDOW = 0x10
 REG_READBACK = 0x20
 
@@ -36,9 +37,17 @@ WRITE_MASKS = {
     REG_THR_PROMPT: 0x7FFFF,
     REG_THR_DELAYED: 0x7FFFF,
     REG_FRACTIONS: 0xFFFFFF,
+    REG_CROSSING_OFFSET: 0xFFF,
 }
 WRITE_MASKS.update({REG_WINDOW + lane: 0x3F3F3F3F for lane in range(LANES)})
 READ_ONLY = {REG_ID, REG_STATUS} | {REG_READBACK + k for k in range(8)}
+
+# CROSSING NUMBER
+ORBIT_CROSSINGS = 3564
+TWR_STAGE = 11              # the TWR stage takes slot 0 of crossing N at the edge that starts c0 + 11
+OFFSET_PARITY_BIT = 12      # write-only qualifier of CROSSING_OFFSET
+HEADER_SET_BIT = 25         # crossing number set
+HEADER_PARITY_BIT = 26      # alignment parity
 
 # RING
 OP_REG_WRITE = 0
@@ -54,6 +63,13 @@ STATUS_BUSY = 2
 STATUS_ERROR = 3
 RESPONSE_DEADLINE = 32          # ring cycles from the last request byte to the response
 RESET_RESPONSE_DEADLINE = 16    # the same while the core is in reset
+REQUEST_RING_EDGES = 2          # from the ring edge that takes the last byte to the one that raises the request
+WRITE_CORE_EDGES = (4, 5)       # core edges after that ring edge at which CONTROL, LANE_MASK and CROSSING_OFFSET load
+
+# SRAM ACCESS
+LUT_FIRST_READ = 2          # LUT l reads slot 0 of crossing N at the edge that starts c0 + 2
+MAP_FIRST_READ = 3          # the map reads the word of slot 0 at the edge that starts c0 + 3
+SRAM_GRANT_EDGES = 2        # a ring access is performed no earlier than two edges after it is taken
 
 # RESETS
 CLEAR_EDGE = 3              # rising edge after the pin falls at which the domain is cleared
@@ -259,10 +275,52 @@ def sort_towers(towers):
 
 # FRAME
 
-def header_word(crossing_number, data, list_valid, page, phase_error, alignment_error):
+def offset_accepted(address, value):
+    """A CROSSING_OFFSET write over 3563 in bits [11:0] is refused and changes nothing."""
+    return address != REG_CROSSING_OFFSET or (value & 0xFFF) < ORBIT_CROSSINGS
+
+
+def crossing_number(count, offset):
+    return (count + offset) % ORBIT_CROSSINGS
+
+
+def header_word(crossing_number, data, list_valid, page, phase_error, alignment_error,
+                number_set=False, parity=0):
     return (SYNC_PATTERN | ((crossing_number & 0xFFF) << 8) | (int(data) << 20)
             | (int(list_valid) << 21) | ((page & 1) << 22) | (int(phase_error) << 23)
-            | (int(alignment_error) << 24))
+            | (int(alignment_error) << 24) | (int(number_set) << HEADER_SET_BIT)
+            | ((parity & 1) << HEADER_PARITY_BIT))
+
+
+class NumberFlag:
+    """Alignment parity and the crossing-number-set flag, as edges of the core clock.
+
+    toggles are the TWR slot-0 edges of the first framed crossing of each alignment, clears the edges at
+    which a ring reset clears the configuration, and writes the load edges of CROSSING_OFFSET writes
+    with their data. At one edge a clear wins over a toggle or a set."""
+
+    def __init__(self, toggles, clears, writes):
+        self.toggles = sorted(toggles)
+        self.clears = sorted(clears)
+        changes = [(edge, 0) for edge in self.toggles + self.clears]
+        for edge, value in writes:
+            if offset_accepted(REG_CROSSING_OFFSET, value) and \
+                    (value >> OFFSET_PARITY_BIT & 1) == self.parity_after(edge - 1):
+                changes.append((edge, 1))
+        self.changes = {}
+        for edge, value in changes:
+            self.changes[edge] = min(self.changes.get(edge, 1), value)
+        self.edges = sorted(self.changes)
+
+    def parity_after(self, edge):
+        index = bisect.bisect_right(self.clears, edge)
+        last_clear = self.clears[index - 1] if index else -1
+        first = bisect.bisect_right(self.toggles, last_clear)
+        return (bisect.bisect_right(self.toggles, edge) - first) % 2
+
+    def flag_after(self, edge):
+        index = bisect.bisect_right(self.edges, edge)
+        return bool(index and self.changes[self.edges[index - 1]])
 
 
 def frame_words(towers, header, entries):
@@ -367,7 +425,8 @@ class ConfigTarget:
         if (core_in_reset or opcode >= 6
                 or (opcode in (OP_LUT_WRITE, OP_LUT_READ) and lane >= LANES)
                 or (opcode in (OP_MAP_WRITE, OP_MAP_READ) and address >= MAP_WORDS)
-                or (opcode in (OP_REG_WRITE, OP_REG_READ) and not assigned)):
+                or (opcode in (OP_REG_WRITE, OP_REG_READ) and not assigned)
+                or (opcode == OP_REG_WRITE and not offset_accepted(address, payload))):
             data = 0 if opcode == OP_REG_READ and REGISTER_READ_ERROR_DATA else None
             return response(packet, STATUS_ERROR, data), None
         if opcode == OP_REG_WRITE:
@@ -429,6 +488,21 @@ class Configuration:
         return settings_from_registers(self.registers)
 
 
+def sram_access_edge(epochs, kind, lane, taken):
+    """Edge at which an SRAM access taken at edge `taken` is performed: the first one, two or more edges
+    later, at which the datapath does not read that SRAM."""
+    first_read = LUT_FIRST_READ if kind == "lut_taken" else MAP_FIRST_READ
+    busy = set()
+    for epoch in epochs:
+        for crossing in epoch.crossings:
+            if crossing.lanes >> lane & 1 if kind == "lut_taken" else crossing.lanes:
+                busy.update(range(crossing.c0 + first_read, crossing.c0 + first_read + SLOTS))
+    edge = taken + SRAM_GRANT_EDGES
+    while edge in busy:
+        edge += 1
+    return edge
+
+
 class ConfigTimeline:
     def __init__(self, events):
         self.events = sorted(events)
@@ -439,7 +513,7 @@ class ConfigTimeline:
             state = Configuration(dict(last.registers), last.lut, last.map)
             if event.kind == "register":
                 address, value = event.args
-                if address in WRITE_MASKS:
+                if address in WRITE_MASKS and offset_accepted(address, value):
                     state.registers[address] = value & WRITE_MASKS[address]
             elif event.kind == "lut":
                 lane, code, word = event.args
@@ -662,18 +736,35 @@ def simulate(pins, link_phase, events, phase_detect="alignment"):
         while first_c0 + SLOTS * index < min(epoch.drop, count):
             c0 = first_c0 + SLOTS * index
             crossing = Crossing(index, c0)
-            config = timeline.at(c0)
-            crossing.settings = config.settings
+            crossing.settings = timeline.at(c0).settings
             if index > 0:
                 for lane in range(LANES):
                     emptied = WRONG_SLOT_EMPTIES_NEXT and (lane, index) in killed
                     if valid[c0 - 1] >> lane & 1 and not emptied:
                         crossing.lanes |= 1 << lane
-            crossing.towers = crossing_towers(pins, crossing, config)
-            crossing.entries = sort_towers(crossing.towers) if crossing.lanes else [0] * LIST_LENGTH
             epoch.crossings.append(crossing)
             index += 1
     check_sram_events(timeline, epochs)
+
+    # SRAM accesses given by the edge that took them are placed at the edge that performs them
+    if any(e.kind in ("lut_taken", "map_taken") for e in timeline.events):
+        placed = []
+        for event in timeline.events:
+            if event.kind == "lut_taken":
+                edge = sram_access_edge(epochs, event.kind, event.args[0], event.time - 1)
+                event = Event(edge + 1, "lut", event.args)
+            elif event.kind == "map_taken":
+                edge = sram_access_edge(epochs, event.kind, 0, event.time - 1)
+                event = Event(edge + 1, "map", event.args)
+            placed.append(event)
+        timeline = ConfigTimeline(placed)
+
+    for epoch in epochs:
+        for crossing in epoch.crossings:
+            config = Configuration(timeline.at(crossing.c0).registers, timeline.at(crossing.c0 + LUT_FIRST_READ).lut,
+                                   timeline.at(crossing.c0 + MAP_FIRST_READ).map)
+            crossing.towers = crossing_towers(pins, crossing, config)
+            crossing.entries = sort_towers(crossing.towers) if crossing.lanes else [0] * LIST_LENGTH
 
     # sticky bits
     clears = [Clear(w.clear, "core_reset", None) for w in core_windows[1:]]
@@ -723,6 +814,8 @@ def simulate(pins, link_phase, events, phase_detect="alignment"):
                         raise AmbiguousTiming(f"sticky bits cleared near the header load of the "
                                               f"crossing at {crossing.c0}")
 
+    number_flag = flag_timing(epochs, timeline)
+
     # frames on the link edges
     lnk = {}
     frames = []
@@ -731,11 +824,18 @@ def simulate(pins, link_phase, events, phase_detect="alignment"):
             previous = epoch.crossings[crossing.index - 1]
             shift = 0 if (crossing.c0 - link_phase) % 2 == 0 else 1
             load = crossing.c0 + HEADER_LOAD + shift
-            header = header_word(crossing.index - 1, crossing.lanes != 0, previous.lanes != 0,
-                                 crossing.settings.page, sticky_phase(load), sticky_error(load))
+            count_value = (crossing.index - 1) % ORBIT_CROSSINGS
+            offset = timeline.at(crossing.c0 + TWR_STAGE).registers.get(REG_CROSSING_OFFSET, 0)
+            number = crossing_number(count_value, offset)
+            twr_edge = crossing.c0 + TWR_STAGE
+            number_set = crossing.index > 1 and number_flag.flag_after(twr_edge - 1)
+            parity = number_flag.parity_after(twr_edge + shift)
+            header = header_word(number, crossing.lanes != 0, previous.lanes != 0,
+                                 crossing.settings.page, sticky_phase(load), sticky_error(load),
+                                 number_set, parity)
             words = frame_words(crossing.towers, header, previous.entries)
             first = crossing.c0 + WORD0_DELAY + shift
-            frames.append((crossing.c0, crossing.index - 1, words, first))
+            frames.append((crossing.c0, number, words, first))
             for w, word in enumerate(words):
                 edge = first + 2 * w
                 if epoch.drop_kind == "reset" and edge > epoch.drop:
@@ -755,6 +855,40 @@ def simulate(pins, link_phase, events, phase_detect="alignment"):
         link_data.append(value)
     return Result(link_data, epochs, frames, errors, clears, phase_set,
                   core_windows, link_windows, link_phase)
+
+
+def flag_timing(epochs, timeline):
+    """Edges of the parity toggles, the ring reset clears and the offset writes.
+
+    An event of the timeline at time t is loaded at the core edge t - 1. A core reset keeps parity and
+    flag, but when it clears the core before the first framed crossing of an alignment reaches TWR, that
+    crossing neither toggles the parity nor clears the flag."""
+    toggles = []
+    for epoch in epochs:
+        if len(epoch.crossings) < 2:
+            continue
+        edge = epoch.crossings[1].c0 + TWR_STAGE
+        if epoch.drop_kind == "reset":
+            if abs(edge - epoch.drop) <= 2:
+                raise AmbiguousTiming(f"core reset cleared near the TWR edge {edge} of a first framed crossing")
+            if edge > epoch.drop:
+                continue
+        toggles.append(edge)
+    clears = [e.time - 1 for e in timeline.events if e.kind == "ring_reset"]
+    writes = [(e.time - 1, e.args[1]) for e in timeline.events
+              if e.kind == "register" and e.args[0] == REG_CROSSING_OFFSET]
+    number_flag = NumberFlag(toggles, clears, writes)
+    for clear in clears:
+        before = number_flag.parity_after(clear - 1) or number_flag.flag_after(clear - 1)
+        for epoch in epochs:
+            for crossing in epoch.crossings[1:]:
+                if before and -3 <= clear - (crossing.c0 + TWR_STAGE) <= 4:
+                    raise AmbiguousTiming(f"ring reset clears parity or flag near the TWR edge of the "
+                                          f"crossing at {crossing.c0}")
+        for edge in toggles:
+            if abs(clear - edge) <= 3:
+                raise AmbiguousTiming(f"ring reset clears the parity near its toggle at {edge}")
+    return number_flag
 
 
 def link_blocked(link_windows, first, edge):

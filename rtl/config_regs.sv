@@ -15,6 +15,10 @@ module config_regs (
   output logic         core_in_reset,
   input  logic         snap_load,
   output logic [11:0]  cfg_mask,
+  output logic [11:0]  cfg_crossing_offset,
+  input  logic         alignment_first,
+  input  logic         twr_parity,
+  output logic         crossing_set,
   output logic [11:0]  snap_mask,
   output logic         snap_page,
   output logic [29:0]  reg_wdata,
@@ -50,6 +54,7 @@ module config_regs (
   localparam logic [1:0]  STATUS_PENDING = 2'd1;
   localparam logic [1:0]  STATUS_BUSY    = 2'd2;
   localparam logic [1:0]  STATUS_ERROR   = 2'd3;
+  localparam logic [11:0] LAST_CROSSING  = 12'd3563;   // crossings of the orbit, less one
 
   // Status, handshake and the pending access are cleared by either reset.
   logic rst_status;
@@ -58,9 +63,10 @@ module config_regs (
 
   // CONFIGURATION STORAGE
   // The windows live in the lanes and the tower settings in the tower
-  // builder, on their regions' clocks. Only the mask and page are kept here.
+  // builder, on their regions' clocks. The mask, page and crossing offset are kept here.
   logic         page;
   logic [11:0]  lane_mask;
+  logic [11:0]  crossing_offset;
 
   // STATUS AND READBACK
   logic [11:0]  align_error_sticky;
@@ -107,13 +113,14 @@ module config_regs (
   logic        address_readback;
   logic [11:0] lane_onehot;
   logic        address_known;
+  logic        offset_range_error;
   logic        request_error;
 
   assign op_register      = req_op[2:1] == 2'b00;
   assign op_lut           = req_op[2:1] == 2'b01;
   assign op_map           = req_op[2:1] == 2'b10;
   assign op_read          = req_op[0];
-  assign address_base     = req_addr <= 8'h08;
+  assign address_base     = req_addr <= 8'h09;
   assign address_window   = req_addr[7:4] == 4'h1 && req_addr[3:0] < 4'd12;
   assign address_readback = req_addr[7:3] == 5'b00100;
   assign address_known    = address_base | address_window | address_readback;
@@ -124,8 +131,12 @@ module config_regs (
     end
   end
 
+  // A crossing offset beyond the last crossing of the orbit is refused.
+  assign offset_range_error = op_register & ~op_read & (req_addr == 8'h09) & (req_wdata[11:0] > LAST_CROSSING);
+
   assign request_error = (req_op[2:1] == 2'b11)
                        | (op_register & ~address_known)
+                       | offset_range_error
                        | (op_lut & (req_lane > 4'd11))
                        | (op_map & (req_addr > 8'd63));
 
@@ -133,7 +144,7 @@ module config_regs (
   logic        access_read;
   logic        access_sram;
   logic        access_error;
-  logic [8:0]  select_base;          // addresses 0x00 to 0x08
+  logic [9:0]  select_base;          // addresses 0x00 to 0x09
   logic [11:0] select_window;
   logic [7:0]  select_readback;
   logic [11:0] access_lut;
@@ -157,7 +168,7 @@ module config_regs (
       access_read       <= op_register & op_read & ~request_error;
       access_sram       <= (op_lut | op_map) & ~request_error;
       access_error      <= request_error;
-      select_base       <= address_base ? 9'd1 << req_addr[3:0] : 9'd0;
+      select_base       <= address_base ? 10'd1 << req_addr[3:0] : 10'd0;
       select_window     <= address_window ? 12'd1 << req_addr[3:0] : 12'd0;
       select_readback   <= address_readback ? 8'd1 << req_addr[2:0] : 8'd0;
       access_lut        <= op_lut ? lane_onehot : 12'd0;
@@ -180,6 +191,7 @@ module config_regs (
     if (select_base[6]) read_value |= {13'd0, thr_prompt_value};
     if (select_base[7]) read_value |= {13'd0, thr_delayed_value};
     if (select_base[8]) read_value |= {8'd0, fractions_value};
+    if (select_base[9]) read_value |= {20'd0, crossing_offset};
     for (int l = 0; l < 12; l++) begin
       if (select_window[l]) read_value |= {2'd0, window_value[24*l+18 +: 6], 2'd0, window_value[24*l+12 +: 6], 2'd0, window_value[24*l+6 +: 6], 2'd0, window_value[24*l +: 6]};
     end
@@ -234,15 +246,32 @@ module config_regs (
 
   always_ff @(posedge clk) begin
     if (rst_config) begin
-      page      <= 1'b0;
-      lane_mask <= '0;
+      page            <= 1'b0;
+      lane_mask       <= '0;
+      crossing_offset <= '0;
     end else if (write_enable) begin
-      if (select_base[1]) page      <= write_data[0];
-      if (select_base[2]) lane_mask <= write_data[11:0];
+      if (select_base[1]) page            <= write_data[0];
+      if (select_base[2]) lane_mask       <= write_data[11:0];
+      if (select_base[9]) crossing_offset <= write_data[11:0];
     end
   end
 
-  assign cfg_mask = lane_mask;
+  // CROSSING-NUMBER-SET FLAG
+  // A write of the offset sets the flag only when its bit 12 names the alignment in force at TWR, so an
+  // offset measured before a realign leaves it clear. The first framed crossing of an alignment wins
+  // over a write at the same edge.
+  always_ff @(posedge clk) begin
+    if (rst_config) begin
+      crossing_set <= 1'b0;
+    end else if (alignment_first) begin
+      crossing_set <= 1'b0;
+    end else if (write_enable && select_base[9] && write_data[12] == twr_parity) begin
+      crossing_set <= 1'b1;
+    end
+  end
+
+  assign cfg_mask            = lane_mask;
+  assign cfg_crossing_offset = crossing_offset;
 
   // SETTING STROBES
   // Registers in the lanes and the tower builder load at the edge after the

@@ -12,6 +12,8 @@ module link_framer (
   input  logic         twr_list_valid,
   input  logic [4:0]   twr_slot,
   input  logic [11:0]  twr_crossing,
+  input  logic         twr_crossing_set,
+  input  logic         twr_parity,
   input  logic [551:0] done_list,
   input  logic         phase_error_sticky,
   input  logic         align_error_any,
@@ -113,7 +115,7 @@ module link_framer (
 
   assign word_next = twr_slot[4:1];
 
-  assign header = {7'd0, 2'b00, twr_page, twr_list_valid, twr_valid, twr_crossing, SYNC};
+  assign header = {5'd0, twr_parity, twr_crossing_set, 2'b00, twr_page, twr_list_valid, twr_valid, twr_crossing, SYNC};
 
   always_comb begin
     upper_next = '0;

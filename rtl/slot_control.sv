@@ -2,11 +2,14 @@
 module slot_control (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_config,
   input  logic [11:0] lane_mark,
   input  logic [11:0] cfg_mask,
   input  logic [11:0] snap_mask,
   input  logic        snap_page,
   input  logic        realign,
+  input  logic [11:0] crossing_offset,
+  input  logic        crossing_set,
   output logic        snap_load,
   output logic        aligned,
   output logic [11:0] align_error_event,
@@ -29,11 +32,15 @@ module slot_control (
   output logic        twr_list_valid,
   output logic [4:0]  twr_slot,
   output logic [11:0] twr_crossing,
+  output logic        alignment_first,
+  output logic        twr_parity,
+  output logic        twr_crossing_set,
   output logic        enable_sorter
 );
 
   localparam int SEARCH_DEPTH = 14;   // candidate slot 27 lies this many cycles back
   localparam int SEARCH_SPAN  = 28;   // markers counted over this many cycles
+  localparam logic [11:0] LAST_CROSSING = 12'd3563;   // crossings of the orbit, less one
 
   // MARKER INPUT
   logic [11:0] mark_q;                // first flop of lane_mark, crossing flag of each lane
@@ -297,9 +304,27 @@ module slot_control (
   end
 
   // TWR STAGE
-  logic crossing_first;
+  // The crossing count runs from 0 at the first framed crossing after alignment to the last crossing of
+  // the orbit and then 0 again. The frame carries the count plus the crossing offset, modulo the orbit,
+  // with the offset as it stands at the edge that takes slot 0. twr_count holds the count of the next
+  // framed crossing, so that only the modular add lies between the registers and the number.
+  logic        crossing_first;
+  logic [11:0] twr_count;
+  logic [11:0] count_this;
+  logic [11:0] count_after;
+  logic [12:0] number_sum;
+  logic [13:0] number_less;
+  logic [11:0] number_next;
 
   assign crossing_first = first[9];
+
+  always_comb begin
+    count_this  = restart_in ? 12'd0 : twr_count;
+    count_after = count_this == LAST_CROSSING ? 12'd0 : count_this + 12'd1;
+    number_sum  = {1'b0, count_this} + {1'b0, crossing_offset};
+    number_less = {2'b00, count_this} + {2'b00, crossing_offset} - {2'b00, LAST_CROSSING + 12'd1};
+    number_next = number_less[13] ? number_sum[11:0] : number_less[11:0];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -308,6 +333,7 @@ module slot_control (
       twr_framed     <= 1'b0;
       twr_page       <= 1'b0;
       twr_list_valid <= 1'b0;
+      twr_count      <= '0;
       twr_crossing   <= '0;
     end else if (crossing_first) begin
       twr_first      <= 1'b1;
@@ -315,7 +341,8 @@ module slot_control (
       twr_framed     <= 1'b1;
       twr_page       <= page_in;
       twr_list_valid <= list_valid_in;
-      twr_crossing   <= restart_in ? 12'd0 : twr_crossing + 12'd1;
+      twr_count      <= count_after;
+      twr_crossing   <= number_next;
     end else begin
       twr_first <= 1'b0;
       if (twr_slot == 5'd27) begin
@@ -324,6 +351,27 @@ module slot_control (
       end else begin
         twr_slot <= twr_slot + 5'd1;
       end
+    end
+  end
+
+  // ALIGNMENT PARITY AND CROSSING-NUMBER-SET FLAG
+  // The parity has only the ring reset's clear, so it survives a core reset and the realign after it
+  // changes it. The flag copy is taken with the number, and the first framed crossing always carries 0.
+  assign alignment_first = crossing_first & restart_in;
+
+  always_ff @(posedge clk) begin
+    if (rst_config) begin
+      twr_parity <= 1'b0;
+    end else if (alignment_first) begin
+      twr_parity <= ~twr_parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      twr_crossing_set <= 1'b0;
+    end else if (crossing_first) begin
+      twr_crossing_set <= crossing_set & ~restart_in;
     end
   end
 

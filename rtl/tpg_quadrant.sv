@@ -133,6 +133,11 @@ module tpg_quadrant #(
   logic          twr_list_valid;
   logic [4:0]    twr_slot;
   logic [11:0]   twr_crossing;
+  logic [11:0]   cfg_crossing_offset;
+  logic          crossing_set;
+  logic          alignment_first;
+  logic          twr_parity;
+  logic          twr_crossing_set;
 
   logic [11:0]   enable_lane;
   logic          enable_crossbar;
@@ -219,11 +224,14 @@ module tpg_quadrant #(
   slot_control u_slot_control (
     .clk               (core_root),
     .rst               (rst_core),
+    .rst_config        (rst_config),
     .lane_mark         (lane_mark),
     .cfg_mask          (cfg_mask),
     .snap_mask         (snap_mask),
     .snap_page         (snap_page),
     .realign           (realign),
+    .crossing_offset   (cfg_crossing_offset),
+    .crossing_set      (crossing_set),
     .snap_load         (snap_load),
     .aligned           (aligned),
     .align_error_event (align_error_event),
@@ -246,6 +254,9 @@ module tpg_quadrant #(
     .twr_list_valid    (twr_list_valid),
     .twr_slot          (twr_slot),
     .twr_crossing      (twr_crossing),
+    .alignment_first   (alignment_first),
+    .twr_parity        (twr_parity),
+    .twr_crossing_set  (twr_crossing_set),
     .enable_sorter     (enable_sorter)
   );
 
@@ -326,6 +337,8 @@ module tpg_quadrant #(
     .twr_list_valid     (twr_list_valid),
     .twr_slot           (twr_slot),
     .twr_crossing       (twr_crossing),
+    .twr_crossing_set   (twr_crossing_set),
+    .twr_parity         (twr_parity),
     .done_list          (done_list),
     .phase_error_sticky (phase_error_sticky),
     .align_error_any    (align_error_any),
@@ -369,6 +382,10 @@ module tpg_quadrant #(
     .core_in_reset      (core_in_reset),
     .snap_load          (snap_load),
     .cfg_mask           (cfg_mask),
+    .cfg_crossing_offset (cfg_crossing_offset),
+    .alignment_first    (alignment_first),
+    .twr_parity         (twr_parity),
+    .crossing_set       (crossing_set),
     .snap_mask          (snap_mask),
     .snap_page          (snap_page),
     .reg_wdata          (reg_wdata),

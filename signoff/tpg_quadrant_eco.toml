@@ -1,5 +1,5 @@
 include = "signoff/tpg_quadrant.limits.toml"
-design = "design.json"
+design = "build/flow/release_1_0/design.json"
 related_clocks = [["clk_core", "clk_link"]]
 
 [vars]
@@ -31,7 +31,7 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/flow/release_1_0/tests/cases"
 
 # Ports that the limits leave without a driver or a load in some mode
 [[timing.port]]

@@ -1,16 +1,17 @@
 `timescale 1ps/1ps
 
-// Self-checking testbench of tpg_quadrant, driven by the vectors of one case.
+// Self-checking testbench of tpg_quadrant, driven by the vectors of one case or a list of cases.
 module tpg_quadrant_tb;
 
   // SIZES AND LIMITS
   localparam int STIM_DEPTH = 1 << 17;
   localparam int EXPECT_DEPTH = 1 << 19;
   localparam int RING_DEPTH = 1 << 16;
-  localparam int ALTERNATIVES = 16;
+  localparam int ALTERNATIVES = 64;
   localparam int HISTORY = 1 << 14;
   localparam int WINDOW_DEPTH = 1 << 16;
   localparam int CROSSINGS = 4096;
+  localparam int ORBIT_CROSSINGS = 3564;
   localparam int REPORTED = 4;
   localparam int PRE_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 8;
@@ -20,6 +21,7 @@ module tpg_quadrant_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int STOP_AFTER_FAILURE = 256;
   localparam longint TIME_LIMIT = 64'd50_000_000_000;
+  localparam int CASE_GAP = 10000;
   localparam int FRAME_WORDS = 14;
   localparam int TOWERS_PER_FRAME = 84;
   localparam int TOWERS_MIN = 84;
@@ -89,6 +91,10 @@ module tpg_quadrant_tb;
   logic [159:0] care_mask [int];
 
   string test;
+  string tests [$];
+  string cases_dir;
+  time   case_start;
+  bit    case_over;
   int    stim_lines;
   int    alternatives;
   int    link_phase;
@@ -141,7 +147,7 @@ module tpg_quadrant_tb;
   int           link_reset_edges;
   bit           stim_done;
   logic [159:0] window_link [0:WINDOW_DEPTH-1];
-  logic [15:0]  window_match [0:WINDOW_DEPTH-1];
+  logic [ALTERNATIVES-1:0] window_match [0:WINDOW_DEPTH-1];
   int           markers [0:CROSSINGS-1];
   int           marker_count;
 
@@ -174,12 +180,12 @@ module tpg_quadrant_tb;
   // RESULTS
   int    failures = 0;
   string first_failure;
-  bit    finishing = 0;
+  bit    finishing;
 
   function automatic void fail(input string message);
     failures++;
     if (failures == 1)
-      first_failure = message;
+      first_failure = tests.size() > 1 ? {test, ": ", message} : message;
     if (failures <= 12)
       $display("check failed: %s", message);
   endfunction
@@ -203,6 +209,7 @@ module tpg_quadrant_tb;
     logic [159:0] mask;
     bit           any;
 
+    care_mask.delete();
     fd = $fopen(path, "r");
     index = 0;
     while (index < EXPECT_DEPTH && $fgets(text, fd) > 0) begin
@@ -233,7 +240,7 @@ module tpg_quadrant_tb;
     int    total;
     int    last;
 
-    folder = {"tests/cases/", test};
+    folder = {cases_dir, "/", test};
     if (!readable({folder, "/meta.hex"}) || !readable({folder, "/stim.hex"}) ||
         !readable({folder, "/expect.hex"}) || !readable({folder, "/ring.hex"})) begin
       fail($sformatf("vector files of %s not found", folder));
@@ -323,7 +330,22 @@ module tpg_quadrant_tb;
     return 1;
   endfunction
 
-  initial begin : setup
+  // CASE SEQUENCE
+  // +test takes one case or a comma-separated list. Each case starts from the pins and clock phases
+  // of time zero with every reset asserted, so it runs as it would alone. The SRAMs keep what the
+  // case before wrote, and every case loads the words it reads.
+  function automatic void split_tests(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > first)
+          tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  task automatic park_pins();
     clk_core = 0;
     clk_link = 0;
     clk_ring = 0;
@@ -338,38 +360,90 @@ module tpg_quadrant_tb;
     scan_mode = 0;
     scan_en = 0;
     scan_in = '0;
+  endtask
 
+  task automatic run_case(input bit last);
+    park_pins();
+    setup_done = 0;
+    case_over = 0;
+    finishing = 0;
+    case_start = $time;
+    ring_fall = $time;
+    scan_fall = $time;
+    if (!load_case())
+      return;
+    if (scan_case && !last) begin
+      fail("a case with a scan line must be the last of the list");
+      return;
+    end
+    ring_high = ring_period / 2;
+    ring_drive = ring_period / 10;
+    ring_sample = ring_period - ring_period / 10;
+    script_drive = ring_drive;
+    script_sample = ring_sample;
+    $display("case %s: %0d stim cycles, %0d alternatives, link phase %0d, ring period %0d ps",
+             test, stim_cycles, alternatives, link_phase, ring_period);
+    setup_done = 1;
+
+    fork
+      core_clock();
+      ring_clock();
+      scan_clock();
+      script_count();
+      scan_entry();
+      stim_stream();
+      ring_script();
+      ring_monitor();
+      watchdog();
+    join_none
+    wait (case_over);
+    disable fork;
+
+    setup_done = 0;
+    park_pins();
+    #(CASE_GAP);
+  endtask
+
+  initial begin : control
+    string list;
+
+    park_pins();
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.891;
     core_period = int'(period_ns * 1000.0);
     core_high = core_period / 2;
     core_drive = core_period / 10;
     core_sample = core_period - core_period / 10;
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
 
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "";
+    test = "";
+    if (!$value$plusargs("test=%s", list))
       fail("no +test=<case> given");
-    end else if (core_period < 100) begin
+    else if (core_period < 100)
       fail("core period under 100 ps");
-    end else if (load_case()) begin
-      ring_high = ring_period / 2;
-      ring_drive = ring_period / 10;
-      ring_sample = ring_period - ring_period / 10;
-      script_drive = ring_drive;
-      script_sample = ring_sample;
-      $display("case %s: %0d stim cycles, %0d alternatives, link phase %0d, ring period %0d ps",
-               test, stim_cycles, alternatives, link_phase, ring_period);
-    end
-    if (failures > 0)
-      finish_run();
     else
-      setup_done = 1;
+      split_tests(list);
+    if (failures == 0 && tests.size() == 0)
+      fail("no case named in +test");
+
+    foreach (tests[n]) begin
+      if (failures > 0)
+        break;
+      test = tests[n];
+      run_case(n == tests.size() - 1);
+    end
+
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_failure);
+    $finish;
   end
 
   // CLOCKS
-  initial begin : core_clock
+  task automatic core_clock();
     core_edges = 0;
-    wait (setup_done);
     forever begin
       #(core_period - core_high);
       clk_core = 1;
@@ -378,11 +452,10 @@ module tpg_quadrant_tb;
       #(core_high);
       clk_core = 0;
     end
-  end
+  endtask
 
   // The ring clock starts off the core grid, as it is asynchronous to it.
-  initial begin : ring_clock
-    wait (setup_done);
+  task automatic ring_clock();
     #(ring_period - ring_high + 137);
     forever begin
       clk_ring = 1;
@@ -391,25 +464,24 @@ module tpg_quadrant_tb;
       ring_fall = $time;
       #(ring_period - ring_high);
     end
-  end
+  endtask
 
-  initial begin : scan_clock
+  task automatic scan_clock();
     forever begin
       #(SCAN_PERIOD / 2);
       clk_scan = ~clk_scan;
       if (!clk_scan)
         scan_fall = $time;
     end
-  end
+  endtask
 
-  initial begin : script_count
+  task automatic script_count();
     ring_cycle = -1;
-    wait (setup_done);
     forever begin
       @(posedge script_clk);
       ring_cycle++;
     end
-  end
+  endtask
 
   // SCAN MODE
   // In scan mode every domain runs on clk_scan, and so does the ring script. clk_core, clk_link
@@ -418,7 +490,7 @@ module tpg_quadrant_tb;
   // scan_en stays low, because a netlist with stitched chains would shift with it high.
   // rst_ring_n falls 10 ps before scan_mode rises, when the script asks for it, so that no clock
   // edge sees that reset in mode func.
-  initial begin : scan_entry
+  task automatic scan_entry();
     wait (scan_request);
     forever begin
       @(negedge clk_core);
@@ -437,7 +509,7 @@ module tpg_quadrant_tb;
     script_sample = SCAN_PERIOD - SCAN_PERIOD / 10;
     scan_mode = 1;
     $display("scan mode from stim cycle %0d, ring cycle %0d", stim_count, ring_cycle);
-  end
+  endtask
 
   // EXPECTED STREAMS
   // Returns the alternatives that match link_data in stim cycle k.
@@ -482,7 +554,7 @@ module tpg_quadrant_tb;
     lane_data = line[191:0];
   endtask
 
-  initial begin : stim_stream
+  task automatic stim_stream();
     int           line_index;
     int           line_left;
     bit           released;
@@ -494,7 +566,7 @@ module tpg_quadrant_tb;
     int           cycle;
     int           failed_edges;
     logic [223:0] line;
-    logic [15:0]  matched;
+    logic [ALTERNATIVES-1:0] matched;
 
     stim_count = 0;
     hold_cycles = 0;
@@ -516,7 +588,6 @@ module tpg_quadrant_tb;
     pre_left = PRE_CYCLES;
     failed_edges = 0;
 
-    wait (setup_done);
     apply_line(stim[0]);
 
     forever begin
@@ -592,7 +663,7 @@ module tpg_quadrant_tb;
           if (line_index == stim_lines) begin
             stim_done = 1;
             if (!scan_case)
-              finish_run();
+              end_case();
           end
         end
       end
@@ -600,12 +671,12 @@ module tpg_quadrant_tb;
       if (failures > 0 || all_failed) begin
         failed_edges++;
         if (failed_edges >= STOP_AFTER_FAILURE)
-          finish_run();
+          end_case();
       end
       if (stim_done)
         break;
     end
-  end
+  endtask
 
   // RING SCRIPT
   function automatic int group_length(input int first, input int kind);
@@ -868,7 +939,7 @@ module tpg_quadrant_tb;
     end
   endtask
 
-  initial begin : ring_script
+  task automatic ring_script();
     ring_line = 0;
     ring_done = 0;
     ring_sampled = 0;
@@ -888,7 +959,6 @@ module tpg_quadrant_tb;
     response_deadline = 0;
     scan_request = 0;
     scan_reset = 0;
-    wait (setup_done);
     forever begin
       @(posedge script_clk);
       #(script_drive);
@@ -896,13 +966,13 @@ module tpg_quadrant_tb;
       in_history[ring_cycle % HISTORY] = {ring_in_valid, ring_in_data};
       if (ring_done && scan_case) begin
         repeat (4) @(posedge script_clk);
-        finish_run();
+        end_case();
       end
     end
-  end
+  endtask
 
   // RING OUTPUT MONITOR
-  initial begin : ring_monitor
+  task automatic ring_monitor();
     int         r;
     bit         previous;
     int         start;
@@ -919,7 +989,6 @@ module tpg_quadrant_tb;
     response = 0;
     start = 0;
     length = 0;
-    wait (setup_done);
     forever begin
       @(posedge script_clk);
       #(script_sample);
@@ -963,17 +1032,16 @@ module tpg_quadrant_tb;
         previous = ring_out_valid === 1'b1;
       end
     end
-  end
+  endtask
 
   // WATCHDOG
-  initial begin : watchdog
+  task automatic watchdog();
     int stalled;
     int seen_stim;
     int seen_line;
     stalled = 0;
     seen_stim = -1;
     seen_line = -1;
-    wait (setup_done);
     forever begin
       @(posedge clk_ring);
       if (stim_count != seen_stim || ring_line != seen_line || idle_left > 0 || reset_left > 0) begin
@@ -986,14 +1054,14 @@ module tpg_quadrant_tb;
       if (stalled > STALL_LIMIT) begin
         fail($sformatf("watchdog: no progress for %0d ring cycles (stim cycle %0d, ring line %0d)",
                        STALL_LIMIT, stim_count, ring_line));
-        finish_run();
+        end_case();
       end
-      if ($time > TIME_LIMIT) begin
+      if ($time - case_start > TIME_LIMIT) begin
         fail("watchdog: simulation time limit");
-        finish_run();
+        end_case();
       end
     end
-  end
+  endtask
 
   // FIGURES
   function automatic logic [31:0] frame_crc(input int first);
@@ -1019,7 +1087,7 @@ module tpg_quadrant_tb;
   // A frame starts at window index first when its header, spare bits, word timing and CRC hold.
   function automatic bit frame_at(input int first);
     logic [159:0] word;
-    if (window_link[first][103:96] != 8'hBC || window_link[first][159:121] != '0)
+    if (window_link[first][103:96] != 8'hBC || window_link[first][159:123] != '0)
       return 0;
     for (int w = 0; w < FRAME_WORDS; w++) begin
       word = window_link[first + 2 * w];
@@ -1071,7 +1139,7 @@ module tpg_quadrant_tb;
         worst = latency;
 
       number = int'(window_link[header - window_first][115:104]);
-      correct = previous_number < 0 || number == (previous_number + 1) % 4096;
+      correct = previous_number < 0 || number == (previous_number + 1) % ORBIT_CROSSINGS;
       previous_number = number;
       for (int i = 0; i < 2 * FRAME_WORDS; i++)
         if (window_match[header - window_first + i][passing] !== 1'b1)
@@ -1095,8 +1163,8 @@ module tpg_quadrant_tb;
       fail($sformatf("latency_cycles %0d over %0d", worst, LATENCY_MAX));
   endtask
 
-  // END OF RUN
-  task automatic finish_run();
+  // END OF CASE
+  task automatic end_case();
     int    passing;
     int    best;
 
@@ -1137,12 +1205,7 @@ module tpg_quadrant_tb;
       $display("SUMMARY test=%s stim_cycles=%0d/%0d hold_cycles=%0d alternatives=%0d matching=%0d ring_lines=%0d/%0d failures=%0d",
                test, stim_count, stim_cycles, hold_cycles, alternatives, passing, ring_line, ring_lines, failures);
     end
-
-    if (failures == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %s", first_failure);
-    $finish;
+    case_over = 1;
   endtask
 
 endmodule

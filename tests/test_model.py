@@ -67,6 +67,7 @@ def test_frame_layout():
     header = tm.header_word(5, True, False, 1, False, True)
     words = tm.frame_words(towers, header, entries)
     assert header == 0xBC | (5 << 8) | (1 << 20) | (1 << 22) | (1 << 24)
+    assert tm.header_word(5, True, False, 1, False, True, True, 1) == header | (1 << 25) | (1 << 26)
     assert (words[0] >> 96) & 0xFFFFFFFF == header
     assert words[0] & 0xFFFF == towers[0]
     assert (words[0] >> 48) & 0xFFFF == towers[3]
@@ -202,7 +203,10 @@ def test_config_target_statuses():
     assert target.access(tm.request(0, 6, 0, 0))[0][3] == tm.STATUS_ERROR
     assert target.access(tm.lut_write(12, 0, 0))[0] == [0, 0xAC, 0, tm.STATUS_ERROR]
     assert target.access(tm.map_write(64, 0))[0][3] == tm.STATUS_ERROR
-    assert target.access(tm.register_write(0x09, 1))[0][3] == tm.STATUS_ERROR
+    assert target.access(tm.register_write(0x0A, 1))[0][3] == tm.STATUS_ERROR
+    assert target.access(tm.register_write(0x09, 3563))[0][3] == tm.STATUS_DONE
+    assert target.access(tm.register_write(0x09, 3564))[0][3] == tm.STATUS_ERROR
+    assert target.access(tm.register_read(0x09))[0][4:] == [0, 0, 0x0D, 0xEB]
     assert target.access(tm.register_write(tm.REG_LANE_MASK, 1), core_in_reset=True)[0][3] == tm.STATUS_ERROR
     assert target.access(tm.lut_write(1, 2, 0xAB))[0][3] == tm.STATUS_PENDING
     assert target.access(tm.map_read(3))[0][3] == tm.STATUS_BUSY
@@ -392,11 +396,131 @@ def test_wrong_slot_marker_sets_the_error_and_keeps_the_lane():
     assert [(e.edge, e.lane) for e in result.errors] == [(41 + 28 * 3 + 5 + 2, 2)]
 
 
+# CROSSING-NUMBER-SET FLAG AND ALIGNMENT PARITY
+
+def header_flags(result):
+    """(c0, number, flag, parity) of every frame."""
+    return [(c0, number, words[0] >> 121 & 1, words[0] >> 122 & 1) for c0, number, words, _ in result.frames]
+
+
+def offset_write(time, offset, parity):
+    return tm.Event(time, "register", (tm.REG_CROSSING_OFFSET, offset | parity << 12))
+
+
+def test_first_frame_after_alignment_has_flag_0_and_parity_1():
+    # a write before alignment matches the parity 0 and sets the flag, which the first framed crossing clears
+    events = setup_events() + [offset_write(20, 300, 0)]
+    frames = header_flags(tm.simulate(stim(400, frame_marks(41, 8)), 0, events))
+    assert frames[0] == (70, 300, 0, 1)
+    assert all(flag == 0 and parity == 1 for _, _, flag, parity in frames)
+
+
+def test_write_sets_the_flag_only_with_the_parity_in_force():
+    # frames at 70, 98, 126, ...; TWR takes slot 0 of the crossing at 126 at edge 137
+    markers = frame_marks(41, 10)
+    for parity, expected in ((1, 1), (0, 0)):
+        events = setup_events() + [offset_write(110, 500, parity)]
+        frames = header_flags(tm.simulate(stim(500, markers), 0, events))
+        assert frames[1] == (98, 1, 0, 1)
+        assert frames[2] == (126, 502, expected, 1)
+
+
+def test_flag_and_number_change_at_the_same_edge():
+    # loaded at edge 136 the write applies to the crossing at 126, at edge 137 only to the next one
+    markers = frame_marks(41, 10)
+    frames = header_flags(tm.simulate(stim(500, markers), 0, setup_events() + [offset_write(137, 500, 1)]))
+    assert frames[2] == (126, 502, 1, 1)
+    frames = header_flags(tm.simulate(stim(500, markers), 0, setup_events() + [offset_write(138, 500, 1)]))
+    assert frames[2] == (126, 2, 0, 1) and frames[3] == (154, 503, 1, 1)
+
+
+def test_refused_write_and_bits_above_12_leave_the_flag():
+    markers = frame_marks(41, 10)
+    events = setup_events() + [offset_write(110, 3564, 1)]
+    assert header_flags(tm.simulate(stim(500, markers), 0, events))[2] == (126, 2, 0, 1)
+    events = setup_events() + [tm.Event(110, "register", (tm.REG_CROSSING_OFFSET, 0xFFFFE000 | 1 << 12 | 7))]
+    assert header_flags(tm.simulate(stim(500, markers), 0, events))[2] == (126, 9, 1, 1)
+
+
+def test_core_reset_keeps_the_parity_and_the_realign_toggles_it():
+    markers = frame_marks(41, 6)
+    markers.update({m: 0xFFF for m in range(301, 600, 28)})
+    events = setup_events() + [offset_write(110, 500, 1)]
+    result = tm.simulate(stim(700, markers, core_resets=((250, 270),)), 0, events)
+    frames = header_flags(result)
+    assert [epoch.t0 for epoch in result.epochs] == [41, 301]
+    first = next(f for f in frames if f[0] == 330)
+    assert first == (330, 500, 0, 0)
+    assert all(parity == 0 and flag == 0 for c0, _, flag, parity in frames if c0 >= 330)
+
+
+def test_stale_parity_after_a_realign_leaves_the_flag_clear():
+    markers = frame_marks(41, 6)
+    markers.update({m: 0xFFF for m in range(301, 600, 28)})
+    for parity, expected in ((1, 0), (0, 1)):
+        events = setup_events() + [offset_write(400, 700, parity)]
+        frames = header_flags(tm.simulate(stim(700, markers, core_resets=((250, 270),)), 0, events))
+        assert next(f for f in frames if f[0] == 414)[2:] == (expected, 0)
+
+
+def test_alignment_edge_wins_over_a_write_at_the_same_edge():
+    # the first framed crossing at 70 reaches TWR at edge 81; a write loaded there is cleared, one loaded
+    # at the next edge sets the flag
+    markers = frame_marks(41, 8)
+    frames = header_flags(tm.simulate(stim(400, markers), 0, setup_events() + [offset_write(82, 100, 0)]))
+    assert [f[2] for f in frames[:4]] == [0, 0, 0, 0]
+    frames = header_flags(tm.simulate(stim(400, markers), 0, setup_events() + [offset_write(83, 100, 1)]))
+    assert [f[2] for f in frames[:4]] == [0, 1, 1, 1]
+
+
+def test_ring_reset_clears_flag_and_parity_but_is_no_write():
+    markers = frame_marks(41, 10)
+    events = setup_events() + [offset_write(110, 500, 1), tm.Event(190, "ring_reset")]
+    frames = header_flags(tm.simulate(stim(500, markers), 0, events))
+    assert frames[3] == (154, 503, 1, 1)
+    assert frames[4] == (182, 4, 0, 0)
+    events += [offset_write(200, 0, 0)]
+    frames = header_flags(tm.simulate(stim(500, markers), 0, events))
+    assert frames[4] == (182, 4, 0, 0) and frames[5] == (210, 5, 1, 0)
+    with pytest.raises(tm.AmbiguousTiming):
+        tm.simulate(stim(500, markers), 0, setup_events() + [tm.Event(167, "ring_reset")])
+
+
+def test_realign_keeps_the_flag_of_started_frames():
+    markers = frame_marks(41, 12)
+    events = setup_events() + [offset_write(110, 500, 1),
+                               tm.Event(185, "register", (tm.REG_CONTROL, 2))]
+    result = tm.simulate(stim(600, markers), 0, events)
+    frames = header_flags(result)
+    assert [epoch.t0 for epoch in result.epochs] == [41, 209]
+    assert next(f for f in frames if f[0] == 182) == (182, 504, 1, 1)
+    assert next(f for f in frames if f[0] == 238) == (238, 500, 0, 0)
+
+
+# SRAM ACCESS EDGES
+
+def test_lut_write_is_performed_at_the_first_idle_edge_two_after_it_is_taken():
+    # lane 0 has data in the crossings at 70 and 126 only, so its LUT is read at edges 72 to 99 and
+    # 128 to 155; the word for code 7 changes only the crossings that read after the write
+    markers = {41: 0xFFF, 69: 0xFFF, 97: 0xFFE, 125: 0xFFF}
+    word = 0x1000_1000_1000_1000
+    for taken, performed in ((97, 100), (123, 125), (125, 127), (126, 156)):
+        events = setup_events() + [tm.Event(taken + 1, "lut_taken", (0, LANE_CODE, word))]
+        result = tm.simulate(stim(400, markers), 0, events)
+        crossing = result.epochs[0].crossings[3]
+        assert crossing.c0 == 126
+        assert tm.sram_access_edge(result.epochs, "lut_taken", 0, taken) == performed
+        base = tm.simulate(stim(400, markers), 0, setup_events()).epochs[0].crossings[3]
+        assert (crossing.towers != base.towers) == (performed <= 127)
+
+
 # CASE FILES
 
 CASES = os.path.join(ROOT, "tests", "cases")
 RUNS = ["workload", "phase_other", "empty_masked", "config_change", "ring_access", "align",
-        "reset_core", "reset_link", "reset_ring", "random_1", "random_2", "scan_mode"]
+        "reset_core", "reset_link", "reset_ring", "random_1", "random_2", "scan_mode",
+        "crossing_wrap", "offset_edge", "offset_resets", "offset_capture", "flag_edge", "flag_alignment",
+        "flag_realign", "lut_edge"]
 RING_KINDS = {1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 15}
 
 
@@ -444,4 +568,10 @@ def test_case_files_follow_the_vector_format(run):
 def test_design_lists_every_run():
     with open(os.path.join(ROOT, "design.json")) as handle:
         plusargs = json.load(handle)["bench"]["plusargs"]
-    assert plusargs == [f"+test={run}" for run in RUNS]
+    listed = []
+    for entry in plusargs:
+        tests = [word[len("+test="):] for word in entry.split() if word.startswith("+test=")]
+        assert len(tests) == 1
+        listed += tests[0].split(",")
+    assert sorted(listed) == sorted(RUNS)
+    assert len(plusargs) <= 12
