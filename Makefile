@@ -139,6 +139,12 @@ CONFIG_1_4 := signoff/tpg_quadrant_1_4.toml
 check-1.4: source-1.4
 	signoff run $(CONFIG_1_4) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/checks_1_4
 
+# The same checks on the release 2.0 sources, which are the project's own.
+CONFIG_2_0 := signoff/tpg_quadrant_2_0.toml
+.PHONY: check-2.0
+check-2.0:
+	signoff run $(CONFIG_2_0) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/checks_2_0
+
 early: place
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/place/tpg_quadrant.def --out $(SIGNOFF_OUT)/early
 

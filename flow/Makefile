@@ -65,7 +65,7 @@ endef
 # RELEASE 1.0 SOURCES
 source-1.0:
 	$(call stage,release_1_0,$(RELEASE_SOURCES) $(R10_PATCH) $(ROOT)/scripts/eco_source.py $(FLOW_FILES),\
-		python3 scripts/eco_source.py --patch $(R10_PATCH) --out $(R10_DIR) --prefix $(R10_PREFIX) \
+		python3 scripts/eco_source.py --patch $(R10_PATCH) --out $(R10_DIR) --prefix $(R10_PREFIX) --cases-in-test \
 		rtl tb model tests/cases tests/test_model.py design.json,$(R10_DIR)/design.json)
 
 # STAGES

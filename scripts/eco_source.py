@@ -12,6 +12,8 @@ def main():
     parser.add_argument("--patch", required=True, action="append", help="applied in the order given")
     parser.add_argument("--out", required=True)
     parser.add_argument("--prefix", required=True, help="path of the copy from the project's root")
+    parser.add_argument("--cases-in-test", action="store_true",
+                        help="the bench opens tests/cases/<test> and has no +cases, so +test names the copy's cases")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -48,7 +50,15 @@ def main():
     design["bench"]["data"] = [moved(name) for name in design["bench"]["data"]]
     design["model"] = moved(design["model"])
     cases = moved("tests/cases")
-    design["bench"]["plusargs"] = ["%s +cases=%s" % (entry, cases) for entry in design["bench"]["plusargs"]]
+    if args.cases_in_test:
+        # The path climbs out of tests/cases, which the bench puts ahead of the name.
+        def named(entry):
+            if not entry.startswith("+test=") or " " in entry or "," in entry:
+                raise SystemExit("eco source: cannot name the copy's cases in %r" % entry)
+            return "+test=%s/%s/%s" % (os.path.join("..", ".."), cases, entry[len("+test="):])
+        design["bench"]["plusargs"] = [named(entry) for entry in design["bench"]["plusargs"]]
+    else:
+        design["bench"]["plusargs"] = ["%s +cases=%s" % (entry, cases) for entry in design["bench"]["plusargs"]]
     with open(path, "w") as file:
         json.dump(design, file, indent=2)
         file.write("\n")

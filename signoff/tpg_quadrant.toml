@@ -27,7 +27,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [power]
-workload = "+test=workload +cases=build/flow/release_1_0/tests/cases"
+workload = "test=workload"
 
 # Ports that the limits leave without a driver or a load in some mode
 [[timing.port]]

@@ -31,7 +31,7 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 [power]
-workload = "+test=workload +cases=build/flow/release_1_0/tests/cases"
+workload = "test=workload"
 
 # Ports that the limits leave without a driver or a load in some mode
 [[timing.port]]
