@@ -307,6 +307,102 @@ crossing-number-set flag. Each used flop takes the nearest leaf of the ungated c
 Every cell and fill cell keeps its place, and only the changed nets are routed again. The used
 cells, the nets and the wires are in run record r15.
 
+Spare cells of release 2.0
+--------------------------
+
+Release 2.0 places the spare groups in a stage of its own between detailed placement and the clock
+tree (``flow/2_0/spares.tcl``, settings in ``flow/2_0/spare_settings.tcl``). The core is that of
+release 1.0, so the grid above gives the same 72 points and the same bound of 20.56 um, and the
+stage fails if any logic cell is more than 22 um from the mean place of its nearest group or if a
+lane channel holds no group.
+
+A group has the mix of release 1.3. Its 35 inputs are split over two TIELOx1 cells, because one tie
+with 35 loads breaks the fanout limit of 32. The inputs fill the first tie up to 18 loads in the
+order of the mix, and a cell is never split between two ties:
+
+=======  ===================================================  ======
+tie      loads                                                inputs
+=======  ===================================================  ======
+tie_0    INVx2 x2, BUFx4, NAND2x1 x2, NOR2x1 x2, AND2x2,         17
+         XOR2x1 x2
+tie_1    XOR2x1, AO22x1 x2, OA22x2, SDFHx1 (D, SI, SE, CLK)      18
+=======  ===================================================  ======
+
+That gives 17 cells a group, 1,224 cells and 147.0 um\ :sup:`2` for the 72 groups, 0.48 points of the
+core. Names follow release 1.3 (``spare_<group>_<kind>_<index>``), with the ties as
+``spare_<group>_tie_0`` and ``_tie_1`` on the nets ``spare_<group>_tie_lo_0`` and ``_tie_lo_1``.
+
+Every design cell is locked while the spare cells are legalized, so the spares go into the gaps of
+the placement and no design cell moves. As in release 1.3, the channel blockages are lifted for
+legalization and put back without the rows that a spare cell took, because the legalizer treats a
+partial blockage as a hard one and its placement check fails a fixed cell under one. Every spare
+cell is then FIXED.
+
+The spare gates, the ties and the tie nets get dont_touch. The spare flops get none, because the
+clock-tree builder stops on a dont_touch flop, but every pin of a spare flop is on a tie net of its
+group, so its clock pin is no sink of the tree. We ran copies of the release 1.0 clock-tree and
+routing scripts on the stage's database and on two copies with less dont_touch:
+
+* With dont_touch on the gates, ties and tie nets, no spare cell changed through the clock tree and
+  routing. The tie repair inside the tree step and every later repair reported the 144 spare ties
+  as left alone.
+* With no dont_touch at all, the tie repair inside the tree step added 1,800 tie cells and moved
+  648 spare cells off their tie nets. Every spare flop was among them, with D, SI, SE and CLK each
+  on a new TIELOx1 that is PLACED, not FIXED.
+* With dont_touch on the gates and ties but not on the tie nets, the clock tree and routing left
+  every spare as it was. A tie repair that also splits the loads of dont_touch cells then parted
+  1,069 spare cells from their ties, and with the tie nets kept it parted none. A plain
+  ``repair_tie_fanout`` left every spare tie whole in both cases.
+
+Later stages must therefore keep dont_touch on the spare ties and tie nets, and keep ``SDF*`` on the
+dont_use list of repair, so that a spare flop is never resized. The flop is on no timed path,
+because its clock is constant, so no timing repair selects it.
+
+The stage writes ``build/flow_2_0/spares/spares.csv``, which lists every spare cell with its
+master, origin, orientation and connected pins. After routing, ``flow/2_0/spare_list.tcl`` writes
+the spare list in the form of ``views/1.3/tpg_quadrant_spares.csv`` to
+``build/flow_2_0/spare_list/spares.csv``, with the nearest ungated clk_core leaf of every spare
+flop and the nearest leaf of each gated region within 30 um. It reads the routed database by
+default, or the stage named by ``SPARE_LIST_STAGE`` (``cts`` for the database after the tree).
+
+The stage ran on the release 1.0 placed database of run r16 and on the first release 2.0 placed
+database, both with the release 1.0 settings. The routing figures come from copies of the release
+1.0 clock-tree and routing scripts run on the stage's result:
+
+====================================================  ==============  ==============
+figure                                                r16 placement   2.0 placement
+====================================================  ==============  ==============
+groups, cells a group, spare cells                    72, 17, 1,224   72, 17, 1,224
+ties, loads on a tie                                  144, 17 to 18   144, 17 to 18
+points moved off an SRAM or halo                      20              20
+farthest logic cell from a group, along a route       20.5 um         21.0 um
+most that legalization moved a spare cell             5.4 um          6.9 um
+design cells moved                                    0               0
+cell and macro area of the core                       54.63% to       54.65% to
+                                                      55.12%          55.14%
+groups in the lane channels, south C0 to C3            2, 5, 4, 4      2, 5, 4, 4
+groups in the lane channels, north C0 to C2            2, 5, 2         2, 5, 2
+channel blockages put back                            21              22
+stage runtime                                         2 s             2 s
+setup at SS after routing, with spares                +71.0 ps        +18.4 ps
+setup at SS after routing, without spares             +72.3 ps        +60.8 ps
+spare flops with a gated leaf within 30 um            57 of 72        57 of 72
+nearest ungated leaf of a spare flop                  2.8 to 143.1    2.7 to 61.8
+                                                      um              um
+====================================================  ==============  ==============
+
+The place of a group is the mean of its legalized cells, not its grid point, so the farthest logic
+cell can lie a little beyond the bound of 20.56 um, as it does on the release 2.0 placement.
+
+The setup figures without spares are those of r16 itself and of the same scripts on the release 2.0
+placement with no spare stage. On the release 2.0 placement the worst path is the same in both runs
+(``u_slot_control.twr_first`` to ``u_sorter.list``). Setup after global routing was +20.1 ps with
+spares and -2.4 ps without, and the routing script repairs setup only where it fails, so it gained
+0.4 ps in the first run and 57.3 ps in the second. The difference comes from the repair step rather
+than from the spare cells, which left setup after global routing better, not worse. The release 2.0
+routing should still repair towards its +80 ps goal with a setup margin, or its result will depend on
+whether a path happens to fail before repair.
+
 Checks
 ------
 
@@ -324,14 +420,27 @@ the targets above, and fails on any miss:
   list given with ``--spares`` stand outside these items, unless the list marks them as used, and
   every cell of the list must be in the DEF with its listed master,
 * signal layers up to M7, no signal wire above M7, VDD and VSS straps on M8 and M9, and on M7 only
-  minimum-width supply straps.
+  minimum-width supply straps,
+* with ``--tie-fanout``, at most 32 loads on every tie cell and at most 18 on every tie of the spare
+  list,
+* with ``--spares-unchanged``, which needs the list of the release 2.0 spare stage as ``--spares``,
+  every listed cell FIXED with its master, origin and orientation and on its listed nets alone, no
+  other pin on a spare net, and no ``spare_*`` cell outside the list.
+
+The release 2.0 check gives both options on the routed DEF. The 1.x checks give neither and print
+the same items as before. With ``--tie-fanout`` the release 1.3 DEF fails on all 72 spare ties and
+the release 1.4 DEF on 68 of them, with 35 loads each.
 
 It passes on run r05. With a LUT turned to R0, ``scan_en`` moved to the south edge and the signal
 layers raised to M8 in a copy of the settings, it failed those three items and no other, and it fails
 on a copy of the grid with one M7 strap widened to 160 nm. On the release 1.3 DEF, a copy of the spare
 list without the flop of group 5 failed the scan-enable and chain items and no other (run r13). On
 the release 1.4 DEF, the spare list with the used flop of group 33 marked as unused failed the chain
-item and no other (run r15).
+item and no other (run r15). On the routed DEF of the release 2.0 trial on r16, a copy in which
+``spare_0_tie_0`` drives all 35 inputs of group 0 failed the tie fanout item (35 over 18) and the
+spare pins item (5 cells rewired), and a copy with ``spare_5_sdfh_0`` one site to the east,
+``spare_7_inv_0`` as INVx3 and the clock pin of ``spare_9_sdfh_0`` on a clock leaf failed the spare
+list, spare places and spare pins items and no other.
 
 Not yet run
 -----------

@@ -26,6 +26,10 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
 INVERTER = re.compile(r"^INV\w*_ASAP7")
 LOCKUP = re.compile(r"^(DLL|DHL)x\d_ASAP7")
+TIE = re.compile(r"^TIE(HI|LO)x\d_ASAP7")
+TIE_FANOUT_MAX = 32               # the fanout limit of the constraints
+SPARE_TIE_FANOUT_MAX = 18         # a spare group's 35 inputs over two ties
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 
 
 class Report:
@@ -411,6 +415,85 @@ def check_spares(report, design, spares, used):
         len(spares), len(flops), len(used), ", %d not in the DEF as listed, first %s" % (len(wrong), wrong[0]) if wrong else ""))
 
 
+def read_spare_stage(path):
+    """Place, orientation and pins of each cell of the spare stage's list."""
+    cells = {}
+    with open(path) as handle:
+        rows = [line for line in handle if not line.startswith("#")]
+    for row in csv.DictReader(rows):
+        if any(row.get(key) in (None, "") for key in ("instance", "master", "x", "y", "orient")) or row.get("pins") is None:
+            raise SystemExit("layout check: %s gives no place, orientation or pins for %s" % (path, row.get("instance")))
+        pins = {}
+        for entry in row["pins"].split():
+            pin, _, net = entry.partition("=")
+            if not net:
+                raise SystemExit("layout check: unread pin %s of %s in %s" % (entry, row["instance"], path))
+            pins[pin] = unescape(net)
+        cells[row["instance"]] = {"master": row["master"], "x": float(row["x"]), "y": float(row["y"]),
+                                  "orient": DEF_ORIENT.get(row["orient"], row["orient"]), "pins": pins}
+    return cells
+
+
+def pins_by_cell(design):
+    pins = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN":
+                pins[inst][pin] = net
+    return pins
+
+
+def check_spares_unchanged(report, design, cells):
+    components = design["components"]
+    moved, rewired = [], []
+    for name, cell in cells.items():
+        entry = components.get(name)
+        if entry is None or entry["master"] != cell["master"]:
+            moved.append("%s %s" % (name, "missing" if entry is None else "is " + entry["master"]))
+        elif entry["status"] != "FIXED" or entry["orient"] != cell["orient"] \
+                or not close(entry["x"], cell["x"], 0.0005) or not close(entry["y"], cell["y"], 0.0005):
+            moved.append("%s %s at %.3f %.3f %s" % (name, entry["status"], entry["x"], entry["y"], entry["orient"]))
+    extra = sorted(n for n in components if n.startswith("spare_") and n not in cells)
+    report.item("spare places", cells and not moved and not extra, "%d spare cells FIXED with their listed master, place and orientation%s%s" % (
+        len(cells) - len(moved), ", %d changed, first %s" % (len(moved), moved[0]) if moved else "",
+        ", %d spare_* cells not in the list, first %s" % (len(extra), extra[0]) if extra else ""))
+
+    pins = pins_by_cell(design)
+    for name, cell in cells.items():
+        found = {pin: net for pin, net in pins.get(name, {}).items() if pin not in ("VDD", "VSS")}
+        if found != cell["pins"]:
+            changed = sorted(set(found.items()) ^ set(cell["pins"].items()))
+            rewired.append("%s %s" % (name, " ".join("%s=%s" % item for item in changed[:2])))
+    # A spare net that gained a cell outside the list is a change too.
+    listed = {net for cell in cells.values() for net in cell["pins"].values()}
+    strays = sorted("%s/%s on %s" % (inst, pin, net) for net in listed for inst, pin in design["nets"].get(net, [])
+                    if inst not in cells)
+    report.item("spare pins", cells and not rewired and not strays, "%d spare cells on their listed nets%s%s" % (
+        len(cells) - len(rewired), ", %d rewired, first %s" % (len(rewired), rewired[0]) if rewired else "",
+        ", %d other pins on spare nets, first %s" % (len(strays), strays[0]) if strays else ""))
+
+
+def check_tie_fanout(report, design, spares):
+    components = design["components"]
+    pins = pins_by_cell(design)
+    loads, over = {}, []
+    for name, entry in components.items():
+        if not TIE.match(entry["master"]):
+            continue
+        net = pins[name].get("H", pins[name].get("L"))
+        count = 0 if net is None else sum(1 for inst, pin in design["nets"][net] if (inst, pin) not in ((name, "H"), (name, "L")))
+        limit = SPARE_TIE_FANOUT_MAX if name in spares else TIE_FANOUT_MAX
+        loads[name] = count
+        if count > limit:
+            over.append("%s %d over %d" % (name, count, limit))
+    spare_loads = [count for name, count in loads.items() if name in spares]
+    other_loads = [count for name, count in loads.items() if name not in spares]
+    detail = "%d ties: %d spare ties with at most %d loads (limit %d), %d others with at most %d (limit %d)" % (
+        len(loads), len(spare_loads), max(spare_loads, default=0), SPARE_TIE_FANOUT_MAX,
+        len(other_loads), max(other_loads, default=0), TIE_FANOUT_MAX)
+    report.item("tie fanout", loads and not over, "%d over the limit, first %s; %s" % (len(over), over[0], detail) if over else detail)
+
+
 def check_scan(report, design, masters, settings, spares):
     components = design["components"]
     nets = design["nets"]
@@ -557,7 +640,13 @@ def main():
     parser.add_argument("--settings", default=os.path.join(root, "flow", "settings.tcl"))
     parser.add_argument("--platform", default=platform)
     parser.add_argument("--spares", help="spare list of the database, whose flops stand outside scan")
+    parser.add_argument("--spares-unchanged", action="store_true",
+                        help="hold every cell of the spare list, which is then the spare stage's own, to its place, orientation and pins")
+    parser.add_argument("--tie-fanout", action="store_true",
+                        help="hold every tie cell to the fanout limit, and the ties of the spare list to their group limit")
     args = parser.parse_args()
+    if args.spares_unchanged and not args.spares:
+        parser.error("--spares-unchanged needs --spares")
 
     for path in (args.def_file, args.geometry, args.settings) + ((args.spares,) if args.spares else ()):
         if not os.path.isfile(path):
@@ -584,6 +673,10 @@ def main():
     spares, used = read_spares(args.spares) if args.spares else ({}, set())
     if args.spares:
         check_spares(report, design, spares, used)
+    if args.spares_unchanged:
+        check_spares_unchanged(report, design, read_spare_stage(args.spares))
+    if args.tie_fanout:
+        check_tie_fanout(report, design, spares)
     unused = {name: master for name, master in spares.items() if name not in used}
     check_scan(report, design, masters, settings, unused)
     check_layers(report, design, settings)
