@@ -232,3 +232,22 @@ views-1.4 views-1.4-check scan-sim-1.4 capture-sim-1.4 reset-x-1.4:
 .PHONY: source-1.4 synth-1.4
 source-1.4 synth-1.4:
 	$(FLOW) $@
+
+# RELEASE 2.0 CHECKS
+# The project's own checks and the hand-off views of release 2.0 read its database in BUILD_2_0 and
+# build nothing (doc/checks_2_0.rst).
+BUILD_2_0 ?= $(CURDIR)/build/flow_2_0
+CHECKS_2_0 = $(MAKE) -C flow -f checks_2_0.mk BUILD_2_0=$(BUILD_2_0)
+
+.PHONY: checks-2.0 clock-report-2.0 gating-report-2.0 cell-report-2.0 scan-sim-2.0 capture-seeds-2.0 capture-sim-2.0 \
+	reset-x-2.0 views-2.0 views-check-2.0 ir-2.0 layout-check-2.0
+checks-2.0 clock-report-2.0 gating-report-2.0 cell-report-2.0 scan-sim-2.0 capture-seeds-2.0 capture-sim-2.0 \
+reset-x-2.0 views-2.0 views-check-2.0 ir-2.0 layout-check-2.0:
+	$(CHECKS_2_0) $@
+
+# RELEASE 2.0 UNIT SIMULATIONS
+# The crossing number of slot_control with the offset register, and its run on a copy with a fault put in.
+UNITS_2_0 = $(MAKE) -C flow -f units_2_0.mk
+.PHONY: unit-sim unit-sim-fault
+unit-sim unit-sim-fault:
+	$(UNITS_2_0) $@

@@ -9,6 +9,7 @@
     "rtl/map_sram.sv",
     "rtl/lane_linearizer.sv",
     "rtl/slot_control.sv",
+    "rtl/checks/crossing_number_check.sv",
     "rtl/geometry_crossbar.sv",
     "rtl/tower_builder.sv",
     "rtl/tower_sorter.sv",

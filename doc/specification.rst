@@ -300,6 +300,26 @@ previous-slot word used by slot 2w          15               16
 The limit is 16 cycles, and no stage is in reserve. A long path is mended by
 moving logic between stages, never by adding one.
 
+The crossing number is formed from registers alone, so that no select lies
+ahead of its modular add. The registers below are in ``slot_control`` and
+load at every edge unless stated.
+
+==================  ====  ===========================================================
+register            bits  content
+==================  ====  ===========================================================
+``number_count``    12    count that the next framed crossing takes, 0 for the first
+                          one after an alignment
+``offset_sum``      12    (``number_count`` + ``CROSSING_OFFSET``) mod 3564
+``write_sum``       12    (``number_count`` + write data [11:0]) mod 3564, loaded at
+                          the edge that decodes a write of ``CROSSING_OFFSET``
+``offset_loaded``   1     ``CROSSING_OFFSET`` was loaded at the last edge
+``offset_cleared``  1     a ring reset cleared ``CROSSING_OFFSET`` at the last edge
+==================  ====  ===========================================================
+
+At the edge that brings slot 0 into TWR the number takes ``number_count``
+after a clear, ``write_sum`` after a load and ``offset_sum`` otherwise, with
+the clear first. The number is the one given in Configuration changes.
+
 Regional clock gates
 --------------------
 

@@ -16,6 +16,8 @@ module config_regs (
   input  logic         snap_load,
   output logic [11:0]  cfg_mask,
   output logic [11:0]  cfg_crossing_offset,
+  output logic         offset_decode,
+  output logic         offset_load,
   input  logic         alignment_first,
   input  logic         twr_parity,
   output logic         crossing_set,
@@ -272,6 +274,12 @@ module config_regs (
 
   assign cfg_mask            = lane_mask;
   assign cfg_crossing_offset = crossing_offset;
+
+  // OFFSET STROBES
+  // The crossing number takes its sums one edge ahead, so it needs the decode edge of an offset write
+  // as well as the edge that loads the register.
+  assign offset_decode = start & op_register & ~op_read & (req_addr == 8'h09);
+  assign offset_load   = write_enable & select_base[9];
 
   // SETTING STROBES
   // Registers in the lanes and the tower builder load at the edge after the

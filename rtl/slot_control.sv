@@ -9,6 +9,9 @@ module slot_control (
   input  logic        snap_page,
   input  logic        realign,
   input  logic [11:0] crossing_offset,
+  input  logic        offset_decode,  // a write of the offset is decoded at this edge
+  input  logic        offset_load,    // the offset register loads at this edge
+  input  logic [11:0] offset_write,
   input  logic        crossing_set,
   output logic        snap_load,
   output logic        aligned,
@@ -307,23 +310,60 @@ module slot_control (
   // The crossing count runs from 0 at the first framed crossing after alignment to the last crossing of
   // the orbit and then 0 again. The frame carries the count plus the crossing offset, modulo the orbit,
   // with the offset as it stands at the edge that takes slot 0. twr_count holds the count of the next
-  // framed crossing, so that only the modular add lies between the registers and the number.
+  // framed crossing.
   logic        crossing_first;
   logic [11:0] twr_count;
   logic [11:0] count_this;
   logic [11:0] count_after;
-  logic [12:0] number_sum;
-  logic [13:0] number_less;
+  logic [11:0] number_count;          // count_this, one edge late
+  logic [11:0] offset_sum;            // number_count plus the offset register
+  logic [11:0] write_sum;             // number_count plus the offset being written
+  logic        offset_loaded;         // the offset register loaded at the last edge
+  logic        offset_cleared;        // the ring reset cleared it at the last edge
   logic [11:0] number_next;
+
+  function automatic logic [11:0] orbit_add(input logic [11:0] count, input logic [11:0] offset);
+    logic [12:0] sum;
+    logic [13:0] less;
+    sum  = {1'b0, count} + {1'b0, offset};
+    less = {2'b00, count} + {2'b00, offset} - {2'b00, LAST_CROSSING + 12'd1};
+    return less[13] ? sum[11:0] : less[11:0];
+  endfunction
 
   assign crossing_first = first[9];
 
   always_comb begin
     count_this  = restart_in ? 12'd0 : twr_count;
     count_after = count_this == LAST_CROSSING ? 12'd0 : count_this + 12'd1;
-    number_sum  = {1'b0, count_this} + {1'b0, crossing_offset};
-    number_less = {2'b00, count_this} + {2'b00, crossing_offset} - {2'b00, LAST_CROSSING + 12'd1};
-    number_next = number_less[13] ? number_sum[11:0] : number_less[11:0];
+  end
+
+  // NUMBER OPERANDS
+  // The sums are taken one edge ahead, from registers alone. count_this holds still for the ten edges
+  // before slot 0, so number_count equals it there. offset_sum misses an offset that changed at the
+  // last edge, so after a load the number takes write_sum and after a clear the bare count, with the
+  // clear first as in the offset register. The ring holds the write data from before the request is
+  // decoded, so write_sum taken at the decode edge matches the value loaded one edge later.
+  always_ff @(posedge clk) begin
+    number_count   <= count_this;
+    offset_sum     <= orbit_add(number_count, crossing_offset);
+    offset_loaded  <= offset_load;
+    offset_cleared <= rst_config;
+  end
+
+  always_ff @(posedge clk) begin
+    if (offset_decode) begin
+      write_sum <= orbit_add(number_count, offset_write);
+    end
+  end
+
+  always_comb begin
+    if (offset_cleared) begin
+      number_next = number_count;
+    end else if (offset_loaded) begin
+      number_next = write_sum;
+    end else begin
+      number_next = offset_sum;
+    end
   end
 
   always_ff @(posedge clk) begin

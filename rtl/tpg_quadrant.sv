@@ -134,6 +134,8 @@ module tpg_quadrant #(
   logic [4:0]    twr_slot;
   logic [11:0]   twr_crossing;
   logic [11:0]   cfg_crossing_offset;
+  logic          offset_decode;
+  logic          offset_load;
   logic          crossing_set;
   logic          alignment_first;
   logic          twr_parity;
@@ -231,6 +233,9 @@ module tpg_quadrant #(
     .snap_page         (snap_page),
     .realign           (realign),
     .crossing_offset   (cfg_crossing_offset),
+    .offset_decode     (offset_decode),
+    .offset_load       (offset_load),
+    .offset_write      (reg_wdata[11:0]),
     .crossing_set      (crossing_set),
     .snap_load         (snap_load),
     .aligned           (aligned),
@@ -383,6 +388,8 @@ module tpg_quadrant #(
     .snap_load          (snap_load),
     .cfg_mask           (cfg_mask),
     .cfg_crossing_offset (cfg_crossing_offset),
+    .offset_decode      (offset_decode),
+    .offset_load        (offset_load),
     .alignment_first    (alignment_first),
     .twr_parity         (twr_parity),
     .crossing_set       (crossing_set),
