@@ -146,8 +146,22 @@ CONFIG_2_0 := signoff/tpg_quadrant_2_0.toml
 check-2.0:
 	signoff run $(CONFIG_2_0) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/checks_2_0
 
+# RELEASE 2.0
+# Its own stages and build folder, from synthesis of the project's sources to the GDS.
+BUILD_2_0 ?= $(CURDIR)/build/flow_2_0
+FLOW_2_0 = $(MAKE) -C flow -f release_2_0.mk BUILD_2_0=$(BUILD_2_0)
+STAGES_2_0 := synth floorplan pdn place ir equiv spares cts route final gds spare-list
+.PHONY: $(addsuffix -2.0,$(STAGES_2_0))
+$(addsuffix -2.0,$(STAGES_2_0)):
+	$(FLOW_2_0) $(@:-2.0=)
+
 early: place
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/place/tpg_quadrant.def --out $(SIGNOFF_OUT)/early
+
+# Early sign-off of release 2.0 on its placed design.
+.PHONY: early-2.0
+early-2.0: place-2.0
+	signoff run $(CONFIG_2_0) $(SIGNOFF_FLAGS) --early $(BUILD_2_0)/place/tpg_quadrant.def --out $(SIGNOFF_OUT)/early_2_0
 
 # The constraints of release 1.1, mode capture included, on the same placed design.
 ECO_CONFIG := signoff/tpg_quadrant_eco.toml
@@ -236,13 +250,12 @@ source-1.4 synth-1.4:
 # RELEASE 2.0 CHECKS
 # The project's own checks and the hand-off views of release 2.0 read its database in BUILD_2_0 and
 # build nothing (doc/checks_2_0.rst).
-BUILD_2_0 ?= $(CURDIR)/build/flow_2_0
 CHECKS_2_0 = $(MAKE) -C flow -f checks_2_0.mk BUILD_2_0=$(BUILD_2_0)
 
 .PHONY: checks-2.0 clock-report-2.0 gating-report-2.0 cell-report-2.0 scan-sim-2.0 capture-seeds-2.0 capture-sim-2.0 \
-	reset-x-2.0 views-2.0 views-check-2.0 ir-2.0 layout-check-2.0
+	reset-x-2.0 views-2.0 views-check-2.0 ir-final-2.0 layout-check-2.0
 checks-2.0 clock-report-2.0 gating-report-2.0 cell-report-2.0 scan-sim-2.0 capture-seeds-2.0 capture-sim-2.0 \
-reset-x-2.0 views-2.0 views-check-2.0 ir-2.0 layout-check-2.0:
+reset-x-2.0 views-2.0 views-check-2.0 ir-final-2.0 layout-check-2.0:
 	$(CHECKS_2_0) $@
 
 # RELEASE 2.0 UNIT SIMULATIONS

@@ -12,7 +12,8 @@ export ROOT DESIGN PLATFORM_DIR THREADS FLOW_BUILD
 
 FINAL_2_0 = $(BUILD_2_0)/final
 CHAINS_2_0 = $(BUILD_2_0)/place/scan_chains.json
-SPARES_2_0 ?= $(FINAL_2_0)/spares.csv
+SPARES_2_0 ?= $(BUILD_2_0)/spare_list/spares.csv
+SPARE_STAGE_2_0 ?= $(BUILD_2_0)/spares/spares.csv
 
 .DEFAULT_GOAL := checks-2.0
 
@@ -48,10 +49,10 @@ fi
 endef
 
 .PHONY: checks-2.0 clock-report-2.0 gating-report-2.0 cell-report-2.0 scan-sim-2.0 capture-seeds-2.0 \
-	capture-sim-2.0 reset-x-2.0 views-2.0 views-check-2.0 ir-2.0 layout-check-2.0
+	capture-sim-2.0 reset-x-2.0 views-2.0 views-check-2.0 ir-final-2.0 layout-check-2.0
 
 checks-2.0: clock-report-2.0 gating-report-2.0 cell-report-2.0 scan-sim-2.0 capture-sim-2.0 reset-x-2.0 \
-	views-2.0 views-check-2.0 ir-2.0 layout-check-2.0
+	views-2.0 views-check-2.0 ir-final-2.0 layout-check-2.0
 
 # LAYOUT REPORTS
 # The report scripts of release 1.0 on the final database, into reports/ of the build folder.
@@ -110,7 +111,7 @@ scan-sim-2.0:
 CAPTURE_2_0_DIR = $(BUILD_2_0)/capture_sim
 CAPTURE_2_0_SEED_FILE ?= $(ROOT)/flow/2_0/capture_seeds.txt
 CAPTURE_2_0_KEEP ?= 12
-CAPTURE_2_0_MOST ?= 3
+CAPTURE_2_0_MOST ?= 4
 CAPTURE_2_0_REFERENCE ?= $(BUILD_2_0)/synth/$(DESIGN).v
 CAPTURE_2_0_UNSEEN ?=
 
@@ -257,16 +258,16 @@ views-check-2.0:
 # release 1.0 did.
 IR_2_0_STAGE ?= final
 
-ir-2.0:
+ir-final-2.0:
 	$(call require,$(BUILD_2_0)/$(IR_2_0_STAGE)/$(DESIGN).odb $(BUILD_2_0)/floorplan/geometry.tcl)
 	$(call step,ir_$(IR_2_0_STAGE),IR_STAGE=$(IR_2_0_STAGE) $(call PNR_RUN,flow/2_0/ir.tcl),^ir: PASS)
 	@grep -E '^ir: (VDD|VSS) worst drop' $(CHECK_DIR)/ir_$(IR_2_0_STAGE).log
 
 # LAYOUT CHECK
 # The floorplan, pin, macro, scan and layer items and the spare list on the final DEF.
-LAYOUT_CHECK_2_0_FLAGS ?=
+LAYOUT_CHECK_2_0_FLAGS ?= --settings flow/2_0/settings.tcl --spares-unchanged --tie-fanout
 
 layout-check-2.0:
-	$(call require,$(FINAL_2_0)/$(DESIGN).def $(SPARES_2_0))
-	$(call step,layout_check,python3 scripts/check_layout.py --def $(FINAL_2_0)/$(DESIGN).def --spares $(SPARES_2_0) \
+	$(call require,$(FINAL_2_0)/$(DESIGN).def $(SPARE_STAGE_2_0))
+	$(call step,layout_check,python3 scripts/check_layout.py --def $(FINAL_2_0)/$(DESIGN).def --spares $(SPARE_STAGE_2_0) \
 		$(LAYOUT_CHECK_2_0_FLAGS),^$(DESIGN).def: 0 failed$$)

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Rebuilds release 1.0 to GDS, the capture ECO of release 1.1 on it, the functional ECO of release 1.2 on
-# that, the spare cells of release 1.3 on that and the metal-only change of release 1.4 on those, runs
-# the whole sign-off of each database and the project's own checks on all five.
+# that, the spare cells of release 1.3 on that and the metal-only change of release 1.4 on those, and
+# release 2.0 from synthesis in its own build folder, runs the whole sign-off of each database and the
+# project's own checks on all six.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -133,11 +134,32 @@ step capture-sim-1.4 make --no-print-directory capture-sim-1.4
 step reset-x-1.4 make --no-print-directory reset-x-1.4
 step views-check-1.4 make --no-print-directory views-1.4-check
 
-# Releases 1.2, 1.3 and 1.4 take the places of the earlier runs as those end.
+# RELEASE 2.0
+# Its sign-off freezes pins, pin order and outline at the release 1.4 DEF, built above.
+build synth-2.0 floorplan-2.0 pdn-2.0 place-2.0 spares-2.0 cts-2.0 route-2.0 final-2.0 gds-2.0 spare-list-2.0 \
+  views-2.0
+step equiv-2.0 make --no-print-directory equiv-2.0
+step unit-sim make --no-print-directory unit-sim
+step unit-sim-fault make --no-print-directory unit-sim-fault
+step ir-2.0 make --no-print-directory ir-2.0
+step ir-final-2.0 make --no-print-directory ir-final-2.0
+step clock-report-2.0 make --no-print-directory clock-report-2.0
+step gating-report-2.0 make --no-print-directory gating-report-2.0
+step cell-report-2.0 make --no-print-directory cell-report-2.0
+step layout-check-2.0 make --no-print-directory layout-check-2.0
+step scan-sim-2.0 make --no-print-directory scan-sim-2.0
+step capture-sim-2.0 make --no-print-directory capture-sim-2.0
+step reset-x-2.0 make --no-print-directory reset-x-2.0
+step views-check-2.0 make --no-print-directory views-check-2.0
+
+# Releases 2.0, 1.2, 1.3 and 1.4 take the places of the earlier runs as those end.
 finish_signoff "$signoff_1_0" signoff-1.0
+start_signoff signoff/tpg_quadrant_2_0.toml build/signoff/release_2_0 signoff-2.0
+signoff_2_0=$started
+finish_signoff "$signoff_1_1" signoff-1.1
 start_signoff signoff/tpg_quadrant_1_2.toml build/signoff/release_1_2 signoff-1.2
 signoff_1_2=$started
-finish_signoff "$signoff_1_1" signoff-1.1
+finish_signoff "$signoff_2_0" signoff-2.0
 start_signoff signoff/tpg_quadrant_1_3.toml build/signoff/release_1_3 signoff-1.3
 signoff_1_3=$started
 finish_signoff "$signoff_1_2" signoff-1.2
@@ -147,7 +169,7 @@ finish_signoff "$signoff_1_3" signoff-1.3
 finish_signoff "$signoff_1_4" signoff-1.4
 
 echo
-for name in signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4; do
+for name in signoff-1.0 signoff-1.1 signoff-2.0 signoff-1.2 signoff-1.3 signoff-1.4; do
   if [ -s "$out/verdict_$name.txt" ]; then
     echo "$name:"
     cat "$out/verdict_$name.txt"

@@ -121,3 +121,32 @@ reason = "the chip's top is unchanged around the block, so pins, pin order and o
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.080
+
+# Hand-off views of release 2.0, written by make views-2.0, and the spare list of make spare-list-2.0
+[[rebuilt]]
+committed = "views/2.0/tpg_quadrant.lef"
+built = "build/flow_2_0/views/tpg_quadrant.lef"
+
+[[rebuilt]]
+committed = "views/2.0/tpg_quadrant_ss.lib"
+built = "build/flow_2_0/views/tpg_quadrant_ss.lib"
+
+[[rebuilt]]
+committed = "views/2.0/tpg_quadrant_ff.lib"
+built = "build/flow_2_0/views/tpg_quadrant_ff.lib"
+
+[[rebuilt]]
+committed = "views/2.0/tpg_quadrant_test_ss.lib"
+built = "build/flow_2_0/views/tpg_quadrant_test_ss.lib"
+
+[[rebuilt]]
+committed = "views/2.0/tpg_quadrant_test_ff.lib"
+built = "build/flow_2_0/views/tpg_quadrant_test_ff.lib"
+
+[[rebuilt]]
+committed = "views/2.0/tpg_quadrant.pins"
+built = "build/flow_2_0/views/tpg_quadrant.pins"
+
+[[rebuilt]]
+committed = "views/2.0/tpg_quadrant_spares.csv"
+built = "build/flow_2_0/spare_list/spares.csv"

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. settings.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 set stage $::env(IR_STAGE)
 if {$stage ni {place final}} {
   error "ir: IR_STAGE must be place or final, not '$stage'"

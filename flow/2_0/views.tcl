@@ -236,7 +236,7 @@ if {$step eq "check"} {
   exit
 }
 
-source $root/flow/settings.tcl
+source $root/flow/2_0/settings.tcl
 file mkdir $out
 
 # The first line of a written view names the program that wrote it. The project's copies say instead
