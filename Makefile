@@ -158,6 +158,15 @@ $(addsuffix -2.0,$(STAGES_2_0)):
 early: place
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/place/tpg_quadrant.def --out $(SIGNOFF_OUT)/early
 
+# Layout picture of release 2.0, routed and filled, with its spare groups marked.
+PICTURE_2_0 ?= runs/r17_layout_2_0.png
+.PHONY: picture-2.0
+picture-2.0: final-2.0 spare-list-2.0
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_2_0)/final/tpg_quadrant.def PICTURE_PNG=$(BUILD_2_0)/final/layout.png \
+		PICTURE_AREA="$(SPARE_PICTURE_AREA)" PICTURE_WIDTH=2000 openroad -no_init -no_splash -exit scripts/picture_eco.tcl
+	python3 scripts/spare_picture.py --picture $(BUILD_2_0)/final/layout.png --area $(SPARE_PICTURE_AREA) \
+		--spares $(BUILD_2_0)/spare_list/spares.csv --out $(PICTURE_2_0) --width 1000
+
 # Early sign-off of release 2.0 on its placed design.
 .PHONY: early-2.0
 early-2.0: place-2.0

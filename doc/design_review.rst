@@ -17,7 +17,7 @@ release 1.2 (``eco/release_1_2.patch``). The review of the release 1.3 spare cel
 own below, since its findings reuse the names S1 to S5. Findings T1 to T4 come from the review of the
 release 1.4 flag, and their bench runs are those of the bench patched to release 1.4
 (``eco/release_1_4.patch``). The parity of header bit 26 and the bit-12 qualifier are the fix of T1 and
-came after that review.
+came after that review. Findings V1 to V5 come from the review of release 2.0.
 
 Findings
 --------
@@ -353,6 +353,81 @@ Findings on release 1.4
      - ``flag_edge`` (28 ring resets), ``flag_alignment`` (ring reset in
        traffic on every lane)
 
+Findings on release 2.0
+-----------------------
+
+Findings V1 to V5 come from a review of the plan for release 2.0, the second
+revision in all layers, which carries the release 1.4 function in the
+project's own sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - high
+     - A number precomputed from the offset register's next state keeps the
+       shape of the release 1.4 worst path (register, hold term, 12-bit
+       select, add, subtract, wrap select), and a count taken after the edge
+       puts ``restart_in`` through the increment ahead of the add. The setup
+       goal of +80 ps fails.
+     - Both operands of every add come from registers and the selects follow
+       the add: ``number_count``, ``offset_sum`` every edge, ``write_sum`` at
+       the decode edge of an offset write, and ``offset_loaded`` and
+       ``offset_cleared`` choosing at the TWR slot-0 edge (specification,
+       Pipeline and latency).
+     - setup at SS on the release 2.0 database, +104.3 ps in the flow and in
+       sign-off (run r17); the bound checker and ``make unit-sim`` (V4)
+   * - V2
+     - high
+     - Reusing the release 1.0 flow for release 2.0 changes
+       ``flow/settings.tcl``, an input of every 1.x layout stage, so the
+       chain that rebuilds releases 1.0 to 1.4 would build other files and
+       ``rebuilt`` fails in four configurations. The root design description
+       would name the release 2.0 files to the 1.x steps.
+     - The 1.x scripts and settings stay as they were. Release 2.0 has its
+       own make file, scripts and build folder (``flow/release_2_0.mk``,
+       ``flow/2_0/``, ``build/flow_2_0``), and releases 1.0 and 1.1 build
+       from a copy that ``eco/release_1_0.patch`` restores.
+     - ``scripts/same_files.sh`` against release run r16: 46 DEFs, views,
+       spare lists and the spare map equal (run r17); the 1.0 and 1.1
+       configurations SIGNOFF PASS on the copy with their record rows
+   * - V3
+     - medium
+     - ``[frozen]`` of release 2.0 starts at the release 1.4 DEF, which a
+       fresh clone does not hold, so the check cannot run there.
+     - ``make signoff`` builds releases 1.0 to 1.4 before release 2.0 and
+       signs off all six configurations.
+     - ``make signoff`` from a fresh clone (run r18)
+   * - V4
+     - medium
+     - The offset at 1000 cleared by a ring reset one edge before the TWR
+       edge of a crossing with count 37: release 1.4 sends 37, a register
+       built from the write alone 1037. No locked case places a clear, a
+       write or a refused write that near a TWR edge.
+     - A checker bound to ``slot_control`` in every RTL run compares each
+       number with the single modular add of release 1.4, and a unit
+       simulation places each event at every edge from four before to one
+       after a TWR edge.
+     - ``rtl/checks/crossing_number_check.sv`` in the bench, coverage and
+       reset runs of the RTL; ``make unit-sim`` (123 cases across the wrap)
+       and ``make unit-sim-fault`` (the copy that ignores the clear fails)
+   * - V5
+     - low
+     - A group of the release 1.3 mix ties 35 inputs to its one tie cell, so
+       a fanout limit of 32 fails on every group, and a spare flop under
+       dont_touch stops the clock-tree builder.
+     - Two tie cells a group with at most 18 loads each, dont_touch on
+       spare gates, ties and tie nets only, spare flops placed and fixed,
+       and every layout stage stops if a spare changed.
+     - ``make layout-check-2.0`` (tie fanout and spares unchanged, each seen
+       failing on a changed DEF); ``make cell-report-2.0`` (72 groups of 17)
+
 Status of the covering runs
 ---------------------------
 
@@ -416,4 +491,12 @@ metal change of release 1.4        21 spare cells, frozen base_layers, equiv   a
 release 1.4 (release run)          SIGNOFF PASS of the five configurations     8468a3f
                                    under the release bars, every own check
                                    passed, figures as in r15 (r16)
+crossing number of release 2.0     bound checker in the bench runs, unit       d352e33
+(V1, V4)                           simulation 123 cases, fault copy fails
+                                   (r17)
+1.x chain on the 2.0 sources (V2)  46 files equal to r16, releases 1.0 and     8cfe4f0
+                                   1.1 SIGNOFF PASS with record rows (r17)
+layout of release 2.0 (V1, V5)     setup +104.3 ps at SS, hold +9.3 ps at      5d4d4e2
+                                   FF, enable +252.2 ps, 72 spare groups
+                                   unchanged after routing (r17)
 =================================  ==========================================  ========
