@@ -365,8 +365,8 @@ the spare list in the form of ``views/1.3/tpg_quadrant_spares.csv`` to
 flop and the nearest leaf of each gated region within 30 um. It reads the routed database by
 default, or the stage named by ``SPARE_LIST_STAGE`` (``cts`` for the database after the tree).
 
-The stage ran on the release 1.0 placed database of run r16 and on the first release 2.0 placed
-database, both with the release 1.0 settings. The routing figures come from copies of the release
+In run r17 the stage ran on the release 1.0 placed database of run r16 and on the first release 2.0
+placed database, both with the release 1.0 settings. The routing figures come from copies of the release
 1.0 clock-tree and routing scripts run on the stage's result:
 
 ====================================================  ==============  ==============
@@ -402,6 +402,33 @@ spares and -2.4 ps without, and the routing script repairs setup only where it f
 than from the spare cells, which left setup after global routing better, not worse. The release 2.0
 routing should still repair towards its +80 ps goal with a setup margin, or its result will depend on
 whether a path happens to fail before repair.
+
+Layout of release 2.0
+---------------------
+
+Release 2.0 keeps the floorplan, grid, trunk and chains of release 1.0, and its scripts in
+``flow/2_0/`` are copies of the release 1.0 scripts with these changes (run r17):
+
+* Every timing stage from the tree on times modes func, shift and capture at SS, TT and FF, so the
+  tree and routing repairs close capture hold with the rest. There is no hold ECO stage.
+* Setup repair aims at a margin of 70 ps. With 35 ps the repaired global routes read +54.9 ps on the
+  crossing number's add and the final extraction +70.0 ps, against the goal of +80 ps.
+* During repair the 15 regional gate enables are timed against a period 90 ps shorter
+  (``set_max_delay`` in the stage, not in the constraints). Without it the core reset's fanout to
+  ``u_gate_lane[10]`` was left at +123.1 ps with slews of over 100 ps, because the path lay far above
+  the setup margin, against the floor of +145.6 ps of release 1.4.
+* Hold repair on global and detailed routes aims at 22 ps, since the router's own extraction read
+  the worst hold at FF 14 ps better than the final extraction on the same layout.
+* The spare stage runs between placement and the tree, and the tree, routing and final stages stop
+  if a spare cell's master, place, status or nets changed.
+
+==============================  ================  ===================  =================
+figure (final extraction, SS)   35 ps, no budget  70 ps, 90 ps budget  release 1.4 (r16)
+==============================  ================  ===================  =================
+setup, mode func                +70.0 ps          +104.3 ps            +43.1 ps
+enable slack, worst gate        +123.1 ps         +252.2 ps            +145.6 ps
+hold at FF, worst mode          +11.4 ps          +9.3 ps              +3.1 ps
+==============================  ================  ===================  =================
 
 Checks
 ------

@@ -12,7 +12,8 @@ fresh clone at commit 8945483, from synthesis to GDS, and then ran the whole sig
 project's own checks on the final database, ``make views`` and ``make views-check`` included. Every
 step passed, and the sign-off verdict was SIGNOFF PASS.
 
-The chip takes release 1.4. Release 1.1 is the final database of release 1.0 with 63 delay cells added
+The chip takes release 1.4, and its second revision will take release 2.0, which the last section
+describes and which has not yet had its release run. Release 1.1 is the final database of release 1.0 with 63 delay cells added
 ahead of lane input registers for hold in mode capture (``make capture-eco``). Release 1.2 is the
 release 1.1 database with a functional ECO that makes the header's crossing number the bunch-crossing
 ID (``make function-eco``): 512 cells added and 242 removed between the north opening and the map SRAM,
@@ -598,3 +599,38 @@ lane input setup at FF in mode func (r13). ``make views-1.4-check`` does the sam
 figures are within 0.6 ps of those of release 1.3 but for the flat scan ports at SS in mode shift,
 which moved by up to 2.2 ps with the three stitched flops, and the largest difference is 17.0 ps,
 ``scan_in`` setup at FF in mode shift (r15).
+
+Release 2.0
+-----------
+
+Release 2.0 is the block built again in every layer for the chip's second revision, with the function
+of release 1.4 at every port and register. The top sees no change at the pins: the abstract has the
+outline, pins and pin order of release 1.4 (``views/2.0/tpg_quadrant.pins`` equals
+``views/1.4/tpg_quadrant.pins`` below its first line, and sign-off's frozen check holds pins, pin
+order and outline to the release 1.4 DEF). The supply pins, bumps and power mesh follow the same grid.
+What changes is inside: every cell, wire and clock branch, so the timing models, insertion delays,
+the spare list and the capture seeds are those of release 2.0 and replace the release 1.4 files.
+
+======================================  ==============================================================
+file                                    contents
+======================================  ==============================================================
+``views/2.0/tpg_quadrant.lef``          abstract, with the pins of release 1.4
+``views/2.0/tpg_quadrant_ss.lib``,      timing models of mode func at SS and FF
+``_ff.lib``
+``views/2.0/tpg_quadrant_test_*.lib``   timing models of the test modes at SS and FF
+``views/2.0/tpg_quadrant.pins``         pin order
+``views/2.0/tpg_quadrant_spares.csv``   72 spare groups of 17 cells, with the nearest leaves of each
+                                        spare flop
+======================================  ==============================================================
+
+The model's insertion delays at SS are 224.0 to 285.5 ps on clk_core, 229.7 to 258.8 ps on clk_link
+and 206.2 to 286.3 ps on clk_scan in mode shift, and at FF 141.7 to 183.0 ps on clk_core (run r17).
+``make views-check-2.0`` holds the models to flat timing of the release 2.0 database as the earlier
+releases do. It fails on one item in run r17: ``scan_in`` setup at SS in mode shift reads 5716.5 ps in
+the model against 5737.5 ps flat, 21.0 ps apart against the check's 20 ps. The model is the
+pessimistic side, and its early insertion on clk_scan (206.2 ps) lies 21 ps below that of release 1.4,
+so the spread between the latest register and the mean, from which flat timing counts the budgets,
+is wider. Lane input hold at FF reads +37.7 ps in the model against +41.3 ps flat.
+
+The reset order of release 1.4 stands: at power-up the core reset must begin before the ring reset
+ends, because the alignment parity toggles on a core signal and only the ring reset clears it.

@@ -196,3 +196,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 7,119
      - ``r16_release.rst``
+   * - r17
+     - fb53520
+     - release 2.0, sources folded into the tree, V1 change, own flow with capture in every stage and spares before the tree, 1.x chain compared with r16, working build
+     - 55,231
+     - +105.0
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 7,709
+     - ``r17_release_2_0.rst``
