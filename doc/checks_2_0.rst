@@ -3,7 +3,7 @@ Checks of release 2.0
 
 Release 2.0 is built again from synthesis in its own build folder, ``build/flow_2_0``. Its own checks
 and hand-off views are in ``flow/checks_2_0.mk``. They read the stages of that folder (synth,
-floorplan, place and final, with the spare list of the final stage) and build nothing, so a check on
+floorplan, place and final, with the spare lists of the spares and spare_list stages) and build nothing, so a check on
 a database that is not there fails. The top make file passes each target on::
 
     make checks-2.0                   # every target below except capture-seeds-2.0
@@ -40,13 +40,14 @@ target                 runs                                           passes on
                        copies into ``views/``, then their check       seven steps
 ``views-check-2.0``    each timing model against flat timing of the   ``views 2.0 check: PASS``
                        final database
-``ir-2.0``             static drop on the final database              ``ir: PASS``
+``ir-final-2.0``       static drop on the final database              ``ir: PASS``
 ``layout-check-2.0``   ``scripts/check_layout.py`` on the final DEF   ``tpg_quadrant.def: 0 failed``
-                       with its spare list
+                       with the spare stage's list
 =====================  =============================================  ===============================
 
 The clock, gating and cell reports are those of release 1.0 and write to ``build/flow_2_0/reports/``.
-The layout check takes the new options of release 2.0 in ``LAYOUT_CHECK_2_0_FLAGS``.
+The layout check takes the options of release 2.0 in ``LAYOUT_CHECK_2_0_FLAGS``: the release 2.0
+settings, ``--spares-unchanged`` and ``--tie-fanout``.
 
 Gate enables
 ------------
@@ -62,7 +63,7 @@ clocks.
 Spare cells
 -----------
 
-``scripts/spare_count.py`` counts the spare cells of ``final/spares.csv`` by master and group and
+``scripts/spare_count.py`` counts the spare cells of ``spare_list/spares.csv`` by master and group and
 finds each one in the final DEF. It fails when a spare is missing from the DEF, has another master
 there or is not ``FIXED``, and when the groups differ in their mix. Every group must hold 17 cells, two
 of them tie cells (``SPARE_2_0_GROUP_CELLS`` and ``SPARE_2_0_GROUP_TIES``). The share of the spares
@@ -76,8 +77,9 @@ another chain file. The seeds of release 2.0 must therefore be searched on its o
 placement has been stitched:
 
 #. ``make capture-seeds-2.0`` runs ``scripts/capture_gates.py seeds`` on
-   ``build/flow_2_0/place/scan_chains.json``, keeping seed 12 and adding at most three seeds
-   (``CAPTURE_2_0_KEEP``, ``CAPTURE_2_0_MOST``), as for release 1.4.
+   ``build/flow_2_0/place/scan_chains.json``, keeping seed 12 and adding at most four seeds
+   (``CAPTURE_2_0_KEEP``, ``CAPTURE_2_0_MOST``). Release 1.4 needed three, and on the release 2.0
+   chain file of run r17 no three closed every gate.
 #. It writes ``flow/2_0/capture_seeds.txt`` with the sha256 of the chain file and the seeds.
 #. The seed file is committed.
 
@@ -128,18 +130,18 @@ Static drop
 -----------
 
 ``flow/2_0/ir.tcl`` is the drop analysis of release 1.0 with a stage to choose. On the final database
-(``IR_2_0_STAGE=final``, the default) it reads the extraction of the final stage and propagates the
+(``make ir-final-2.0``) it reads the extraction of the final stage and propagates the
 clocks through the built tree, whose buffers carry their own power. On the placed database
-(``IR_2_0_STAGE=place``) it estimates the wires and spreads the switching power of each unbuffered
+(the ``ir-2.0`` stage of the flow) it estimates the wires and spreads the switching power of each unbuffered
 clock net over its sinks, as release 1.0 did. Both feed the grid at the bump pads of
 ``floorplan/geometry.tcl`` and fail over 3% on either rail.
 
 Seeing them fail
 ----------------
 
-Until the database of release 2.0 stands, the targets were run on a copy of the release 1.0 stages
+Before the database of release 2.0 stood, the targets were run on a copy of the release 1.0 stages
 of run r16 (synth, floorplan, place and final) in ``build/flow_2_0``, with the spare list of
-release 1.3 as ``final/spares.csv``. Each new or changed check was then given one bad input:
+release 1.3 in place of that of release 2.0. Each new or changed check was then given one bad input:
 
 =====================  ===============================================  ==============================================
 target                 bad input                                        result
@@ -169,7 +171,7 @@ every target           an empty build folder                            fails on
                        pins in each other's place
 ``views-check-2.0``    the func models of SS and FF in each other's     19 port group checks beyond 20 ps, up to
                        place                                            441 ps
-``ir-2.0``             a copy of ``geometry.tcl`` with one bump a rail  16.43% on VDD and 9.67% on VSS
+``ir-final-2.0``       a copy of ``geometry.tcl`` with one bump a rail  16.43% on VDD and 9.67% on VSS
 ``layout-check-2.0``   the release 1.3 spare list with the release 1.0  the spare list item
                        DEF
 =====================  ===============================================  ==============================================
