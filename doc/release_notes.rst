@@ -2,14 +2,61 @@ Release notes
 =============
 
 tpg_quadrant is handed off as a signed-off database with its views. Release
-1.0 was built from the frozen RTL, and every later release is an ECO on the
-database of the release before it. The sources, scripts, constraints and
+1.0 was built from the frozen RTL, and releases 1.1 to 1.4 are ECOs on the
+database of the release before. Release 2.0 is built again from synthesis. The sources, scripts, constraints and
 sign-off configurations of the earlier releases stay in the project, and
 ``make signoff`` still rebuilds and signs off each of them against its own
 rows in ``runs/signoff.csv``.
 
 A figure in the section of a release is from its release run unless another
 run is named.
+
+Release 2.0, built and not yet released
+---------------------------------------
+
+Release 2.0 is the block built again in every layer for the chip's second
+revision. It keeps the function of release 1.4 at every port and register
+and the pins, pin order and outline of release 1.4, and it carries that
+function in the project's own sources rather than in patches. The one RTL
+change forms the crossing number from registers alone (specification,
+section Pipeline and latency), so that ``restart_in`` no longer reaches the
+modular add through a select. Its flow (``flow/release_2_0.mk``,
+``flow/2_0/``, ``build/flow_2_0``) is that of release 1.0 with capture
+timed in every stage, the spare groups placed before the clock tree with two
+tie cells each, and no hold ECO stage. Releases 1.0 to 1.4 are built from
+copies that ``eco/`` restores and give the same files as before.
+
+Run r17 decided the sources and the flow, and run r18, ``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh clone, wrote its record rows. It has
+had no release run yet, so the handed-off database is still that of release
+1.4.
+
+What it removes of the ECOs' costs, against release 1.4 (run r17):
+
+=============================  ==============================  ==========================
+figure                         release 2.0                     release 1.4
+=============================  ==============================  ==========================
+setup at SS, mode func         +105.0 ps                       +43.1 ps
+enable slack, worst gate       +252.2 ps                       +145.6 ps
+capture hold                   closed by the flow's repair,    closed by 63 delay cells
+                               +9.3 ps at FF                   after routing, +3.1 ps
+largest tie fanout             18                              35
+spare flops                    72 unused, tied, no wire        3 used, on wires up to
+                                                               104 um
+=============================  ==============================  ==========================
+
+A second mutant draw on the release 2.0 sources (``signoff run
+signoff/tpg_quadrant_2_0.toml --only mutants --seed 2``, outside ``make
+signoff``) caught 29 of 30, and 17 of 20 in control logic, and no mutant of
+either draw fell in the new registers (run r17). The four survivors are
+those of release 1.4, with the reasons given there.
+
+Left open so far:
+
+- The views check fails on one item: ``scan_in`` setup at SS in mode shift
+  reads 21.0 ps less slack in the model than flat, against the check's
+  20 ps. The model is the pessimistic side (run record r17).
+- The release run of release 2.0.
 
 Release 1.4
 -----------
