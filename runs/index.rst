@@ -207,3 +207,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 7,709
      - ``r17_release_2_0.rst``
+   * - r18
+     - fb53520
+     - releases 1.0 to 1.4 and 2.0, ``make signoff --record``, fresh clone; six SIGNOFF PASS, views check of release 2.0 failed
+     - 55,231
+     - +105.0
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 7,709
+     - ``r18_make_signoff.rst``
