@@ -381,8 +381,9 @@ project's own sources.
        the decode edge of an offset write, and ``offset_loaded`` and
        ``offset_cleared`` choosing at the TWR slot-0 edge (specification,
        Pipeline and latency).
-     - setup at SS on the release 2.0 database, +104.3 ps in the flow and in
-       sign-off (run r17); the bound checker and ``make unit-sim`` (V4)
+     - setup at SS on the release 2.0 database, +104.3 ps in the flow and
+       +105.0 ps at sign-off (runs r17 and r18); the bound checker and
+       ``make unit-sim`` (V4)
    * - V2
      - high
      - Reusing the release 1.0 flow for release 2.0 changes
@@ -499,4 +500,7 @@ crossing number of release 2.0     bound checker in the bench runs, unit       d
 layout of release 2.0 (V1, V5)     setup +104.3 ps at SS, hold +9.3 ps at      5d4d4e2
                                    FF, enable +252.2 ps, 72 spare groups
                                    unchanged after routing (r17)
+six configurations (V2, V3)        SIGNOFF PASS of releases 1.0 to 1.4 and     fb53520
+                                   2.0 from a fresh clone, 1.x files and
+                                   record rows unchanged (r18)
 =================================  ==========================================  ========
