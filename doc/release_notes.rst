@@ -56,6 +56,12 @@ Left open so far:
 - The views check fails on one item: ``scan_in`` setup at SS in mode shift
   reads 21.0 ps less slack in the model than flat, against the check's
   20 ps. The model is the pessimistic side (run record r17).
+- The spare cell count is held by the own cell report (72 groups of 17
+  cells), not by a sign-off goal, because sign-off measures no figure that
+  counts spare cells.
+- The checker bound to ``slot_control`` runs in the bench, coverage and
+  reset simulations of the RTL, but not in the mutant runs, which read the
+  RTL without assertions.
 - The release run of release 2.0.
 
 Release 1.4
