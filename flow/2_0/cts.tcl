@@ -437,6 +437,59 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   }
 }
 
+# TRIM
+# The balance above leaves a branch up to half a pad off the target, and routing keeps that order: in
+# run r18 the gate of lane 8 took a third pad and ended 9.1 ps over the target here, its registers were
+# the latest of the routed block, 14 ps after lane 1's, and the timing models' scan input budgets read
+# 21.0 ps below flat timing. Each padded branch off the target by more than trim_tolerance has its last
+# pad tried in every variant of pad_variants, and keeps the one whose arrival lies nearest the target;
+# a branch still off then does the same with the pad before it.
+set means [dict create]
+dict for {name registers} $branch_registers {
+  dict set means $name [mean_arrival $registers $slow]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set trimmed [dict create]
+  dict for {name chain} $pads {
+    if {[llength $chain] >= $round && abs([dict get $means $name] - $target) > $trim_tolerance} {
+      dict set trimmed $name [sta::sta_to_db_inst [get_cells [lindex $chain end-[expr {$round - 1}]]]]
+    }
+  }
+  if {![dict size $trimmed]} {
+    break
+  }
+  set best [dict create]
+  dict for {name pad} $trimmed {
+    dict set best $name [list [[$pad getMaster] getName] [expr {[dict get $means $name] - $target}]]
+  }
+  foreach variant $pad_variants {
+    set master [$db findMaster $variant]
+    if {$master eq "NULL"} {
+      error "cts: pad variant $variant is not in the library"
+    }
+    dict for {name pad} $trimmed {
+      $pad swapMaster $master
+    }
+    estimate_parasitics -placement
+    dict for {name pad} $trimmed {
+      set off [expr {[mean_arrival [dict get $branch_registers $name] $slow] - $target}]
+      if {abs($off) < abs([lindex [dict get $best $name] 1])} {
+        dict set best $name [list $variant $off]
+      }
+    }
+  }
+  dict for {name pad} $trimmed {
+    $pad swapMaster [$db findMaster [lindex [dict get $best $name] 0]]
+  }
+  estimate_parasitics -placement
+  dict for {name pad} $trimmed {
+    set before [expr {[dict get $means $name] - $target}]
+    dict set means $name [mean_arrival [dict get $branch_registers $name] $slow]
+    puts [format "cts: trim round %d, %s pad %s %s, %+.1f ps from the target, %+.1f before" $round $name \
+      [$pad getName] [[$pad getMaster] getName] [expr {[dict get $means $name] - $target}] $before]
+  }
+}
+
 global_connect
 detailed_placement
 

@@ -108,6 +108,10 @@ set trunk_drop_y 118.8       ;# um, root buffers just below the north pins
 # Taps along the trunk, at the mouths of the lane channels, over the map and in the east area.
 set trunk_taps {W0 9.4 W1 57.4 W2 105.5 C 126.8 E0 153.6 E1 177.4 E2 205.0 E3 232.0}
 set balance_tolerance 8.0    ;# ps, least that a branch may be off the latest branch at SS, half a pad buffer if more
+# The pad of about 20 ps leaves a branch up to 10 ps off the target, and routing keeps that order. The
+# last pads of a branch then take the variant of the pad that brings it nearest the target.
+set pad_variants {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R}
+set trim_tolerance 2.0       ;# ps, a branch nearer the target than this keeps its pads
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 # Setup repair works only on ends under its margin, and on global routes the worst paths read 30 to
 # 40 ps worse than on the tree stage's estimates, so without a margin the repair there stopped at once.
