@@ -340,8 +340,8 @@ cell is then FIXED.
 
 The spare gates, the ties and the tie nets get dont_touch. The spare flops get none, because the
 clock-tree builder stops on a dont_touch flop, but every pin of a spare flop is on a tie net of its
-group, so its clock pin is no sink of the tree. We ran copies of the release 1.0 clock-tree and
-routing scripts on the stage's database and on two copies with less dont_touch:
+group, so its clock pin is no sink of the tree. Copies of the release 1.0 clock-tree and routing
+scripts ran on the stage's database and on two copies with less dont_touch:
 
 * With dont_touch on the gates, ties and tie nets, no spare cell changed through the clock tree and
   routing. The tie repair inside the tree step and every later repair reported the 144 spare ties
@@ -421,6 +421,14 @@ Release 2.0 keeps the floorplan, grid, trunk and chains of release 1.0, and its 
   the worst hold at FF 14 ps better than the final extraction on the same layout.
 * The spare stage runs between placement and the tree, and the tree, routing and final stages stop
   if a spare cell's master, place, status or nets changed.
+* After the balance, the last pad of each branch that is more than 2 ps off the target takes the
+  variant among BUFx2 and BUFx3 in SLVT, LVT and RVT whose arrival at SS lies nearest the target,
+  and a branch still off does the same with the pad before it. A pad is about 20 ps, so the balance
+  alone left branches up to 10 ps off, and routing kept that order: in run r18 lane 8 held the
+  latest registers of the block, 14 ps after lane 1, and the views check failed on ``scan_in``
+  setup by 1.0 ps. With the trim every branch was within 2.4 ps of the target at the tree stage, and
+  after routing the skew over the clk_core regions was 26.8 ps against 30.5 ps and the views check
+  passed with 12.5 ps at worst (run r19).
 
 ==============================  ================  ===================  =================
 figure (final extraction, SS)   35 ps, no budget  70 ps, 90 ps budget  release 1.4 (r16)

@@ -218,3 +218,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 7,709
      - ``r18_make_signoff.rst``
+   * - r19
+     - e48194a
+     - release 2.0 with the branch trim of the tree, working build; every own check passed (views check 12.5 ps at worst), sign-off of release 2.0 SIGNOFF PASS with ``--record``
+     - 54,805
+     - +112.7
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 7,676
+     - ``r19_tree_trim.rst``
