@@ -381,9 +381,9 @@ project's own sources.
        the decode edge of an offset write, and ``offset_loaded`` and
        ``offset_cleared`` choosing at the TWR slot-0 edge (specification,
        Pipeline and latency).
-     - setup at SS on the release 2.0 database, +104.3 ps in the flow and
-       +105.0 ps at sign-off (runs r17 and r18); the bound checker and
-       ``make unit-sim`` (V4)
+     - setup at SS on the release 2.0 database, +104.3 ps in the flow
+       (run r17) and +112.7 ps at sign-off under the release bars (runs r19
+       and r20); the bound checker and ``make unit-sim`` (V4)
    * - V2
      - high
      - Reusing the release 1.0 flow for release 2.0 changes
@@ -396,15 +396,16 @@ project's own sources.
        ``flow/2_0/``, ``build/flow_2_0``), and releases 1.0 and 1.1 build
        from a copy that ``eco/release_1_0.patch`` restores.
      - ``scripts/same_files.sh`` against release run r16: 46 DEFs, views,
-       spare lists and the spare map equal (run r17); the 1.0 and 1.1
-       configurations SIGNOFF PASS on the copy with their record rows
+       spare lists and the spare map equal (runs r17, r18 and r20); the
+       1.0 and 1.1 configurations SIGNOFF PASS on the copy with their
+       record rows
    * - V3
      - medium
      - ``[frozen]`` of release 2.0 starts at the release 1.4 DEF, which a
        fresh clone does not hold, so the check cannot run there.
      - ``make signoff`` builds releases 1.0 to 1.4 before release 2.0 and
        signs off all six configurations.
-     - ``make signoff`` from a fresh clone (run r18)
+     - ``make signoff`` from a fresh clone (runs r18 and r20)
    * - V4
      - medium
      - The offset at 1000 cleared by a ring reset one edge before the TWR
@@ -503,4 +504,9 @@ layout of release 2.0 (V1, V5)     setup +104.3 ps at SS, hold +9.3 ps at      5
 six configurations (V2, V3)        SIGNOFF PASS of releases 1.0 to 1.4 and     fb53520
                                    2.0 from a fresh clone, 1.x files and
                                    record rows unchanged (r18)
+branch trim of release 2.0         views check 12.5 ps at worst, SIGNOFF       e48194a
+                                   PASS with the record written (r19)
+release 2.0 (release run)          SIGNOFF PASS of the six configurations      726eac3
+                                   under the release bars, every own check
+                                   passed, 1.x files equal to r16 (r20)
 =================================  ==========================================  ========

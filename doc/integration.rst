@@ -12,8 +12,8 @@ fresh clone at commit 8945483, from synthesis to GDS, and then ran the whole sig
 project's own checks on the final database, ``make views`` and ``make views-check`` included. Every
 step passed, and the sign-off verdict was SIGNOFF PASS.
 
-The chip takes release 1.4, and its second revision will take release 2.0, which the last section
-describes and which has not yet had its release run. Release 1.1 is the final database of release 1.0 with 63 delay cells added
+The chip's first revision takes release 1.4, and its second revision takes release 2.0 (commit
+726eac3, release run r20), which the last section describes. Release 1.1 is the final database of release 1.0 with 63 delay cells added
 ahead of lane input registers for hold in mode capture (``make capture-eco``). Release 1.2 is the
 release 1.1 database with a functional ECO that makes the header's crossing number the bunch-crossing
 ID (``make function-eco``): 512 cells added and 242 removed between the north opening and the map SRAM,
@@ -623,14 +623,15 @@ file                                    contents
                                         spare flop
 ======================================  ==============================================================
 
-The model's insertion delays at SS are 224.0 to 285.5 ps on clk_core, 229.7 to 258.8 ps on clk_link
-and 206.2 to 286.3 ps on clk_scan in mode shift, and at FF 141.7 to 183.0 ps on clk_core (run r17).
-``make views-check-2.0`` holds the models to flat timing of the release 2.0 database as the earlier
-releases do. It fails on one item in run r17: ``scan_in`` setup at SS in mode shift reads 5716.5 ps in
-the model against 5737.5 ps flat, 21.0 ps apart against the check's 20 ps. The model is the
-pessimistic side, and its early insertion on clk_scan (206.2 ps) lies 21 ps below that of release 1.4,
-so the spread between the latest register and the mean, from which flat timing counts the budgets,
-is wider. Lane input hold at FF reads +37.7 ps in the model against +41.3 ps flat.
+The model's insertion delays at SS are 223.4 to 276.2 ps on clk_core, 238.3 to 262.9 ps on clk_link
+and 212.6 to 277.0 ps on clk_scan in mode shift, and at FF 141.0 to 180.7 ps on clk_core (run r19,
+whose views are the committed ones and which r20 rebuilt equal). ``make views-check-2.0`` holds the
+models to flat timing of the release 2.0 database as the earlier releases do, within 20 ps per port
+group. The largest difference is 12.5 ps, ``link_data`` setup at SS in mode func, and ``scan_in``
+setup at SS in mode shift reads 5725.4 ps in the model against 5736.4 ps flat (11.0 ps, the model
+the pessimistic side). Lane input hold at FF reads +34.2 ps in the model against +39.2 ps flat. In
+runs r17 and r18 that ``scan_in`` figure was 21.0 ps apart, and the check failed, until the tree's
+branches were trimmed to within a few ps of their target (run r19).
 
 The reset order of release 1.4 stands: at power-up the core reset must begin before the ring reset
 ends, because the alignment parity toggles on a core signal and only the ring reset clears it.

@@ -11,39 +11,48 @@ rows in ``runs/signoff.csv``.
 A figure in the section of a release is from its release run unless another
 run is named.
 
-Release 2.0, built and not yet released
----------------------------------------
+Release 2.0
+-----------
 
-Release 2.0 is the block built again in every layer for the chip's second
-revision. It keeps the function of release 1.4 at every port and register
-and the pins, pin order and outline of release 1.4, and it carries that
-function in the project's own sources rather than in patches. The one RTL
-change forms the crossing number from registers alone (specification,
-section Pipeline and latency), so that ``restart_in`` no longer reaches the
-modular add through a select. Its flow (``flow/release_2_0.mk``,
-``flow/2_0/``, ``build/flow_2_0``) is that of release 1.0 with capture
-timed in every stage, the spare groups placed before the clock tree with two
-tie cells each, and no hold ECO stage. Releases 1.0 to 1.4 are built from
-copies that ``eco/`` restores and give the same files as before.
+Release 2.0 is commit 726eac3, signed off by its release run r20. It is the
+block built again in every layer for the chip's second revision. It keeps
+the function of release 1.4 at every port and register and the pins, pin
+order and outline of release 1.4, and it carries that function in the
+project's own sources rather than in patches. The one RTL change forms the
+crossing number from registers alone (specification, section Pipeline and
+latency), so that ``restart_in`` no longer reaches the modular add through a
+select. Its flow (``flow/release_2_0.mk``, ``flow/2_0/``,
+``build/flow_2_0``) is that of release 1.0 with capture timed in every
+stage, the spare groups placed before the clock tree with two tie cells
+each, no hold ECO stage, and a trim of the branch balance that brings every
+clock branch within a few ps of its target. Releases 1.0 to 1.4 are built
+from copies that ``eco/`` restores and give the same files as before.
 
-Run r17 decided the sources and the flow, and run r18, ``make signoff
-SIGNOFF_FLAGS=--record`` from a fresh clone, wrote its record rows. It has
-had no release run yet, so the handed-off database is still that of release
-1.4.
+Run r17 decided the sources and the flow, run r18 (``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh clone) showed the 1.x files unchanged
+and found the views check 0.98 ps over its bound, and run r19 trimmed the
+tree's branches, which closed it, and wrote the record rows again. The
+release run r20 rebuilt the six releases from a fresh clone of 726eac3 and
+signed off each under the release bars.
 
-What it removes of the ECOs' costs, against release 1.4 (run r17):
+What it removes of the ECOs' costs, against release 1.4 (release runs r20
+and r16):
 
 =============================  ==============================  ==========================
 figure                         release 2.0                     release 1.4
 =============================  ==============================  ==========================
-setup at SS, mode func         +105.0 ps                       +43.1 ps
-enable slack, worst gate       +252.2 ps                       +145.6 ps
+setup at SS, mode func         +112.7 ps                       +43.1 ps
+enable slack, worst gate       +242.9 ps                       +145.6 ps
 capture hold                   closed by the flow's repair,    closed by 63 delay cells
-                               +9.3 ps at FF                   after routing, +3.1 ps
+                               +8.4 ps at FF                   after routing, +3.1 ps
 largest tie fanout             18                              35
 spare flops                    72 unused, tied, no wire        3 used, on wires up to
                                                                104 um
 =============================  ==============================  ==========================
+
+The top sees the same pins, pin order and outline; the timing models,
+insertion delays, spare list and capture seeds are new (integration notes,
+section Release 2.0).
 
 A second mutant draw on the release 2.0 sources (``signoff run
 signoff/tpg_quadrant_2_0.toml --only mutants --seed 2``, outside ``make
@@ -51,18 +60,19 @@ signoff``) caught 29 of 30, and 17 of 20 in control logic, and no mutant of
 either draw fell in the new registers (run r17). The four survivors are
 those of release 1.4, with the reasons given there.
 
-Left open so far:
+Left open:
 
-- The views check fails on one item: ``scan_in`` setup at SS in mode shift
-  reads 21.0 ps less slack in the model than flat, against the check's
-  20 ps. The model is the pessimistic side (run record r17).
 - The spare cell count is held by the own cell report (72 groups of 17
   cells), not by a sign-off goal, because sign-off measures no figure that
-  counts spare cells.
+  counts spare cells. It stands in ``tb/pending`` as a row of the project's
+  own whose reason starts with ``tool:``.
 - The checker bound to ``slot_control`` runs in the bench, coverage and
   reset simulations of the RTL, but not in the mutant runs, which read the
   RTL without assertions.
-- The release run of release 2.0.
+- 10,916 hold buffers, a fifth of the standard cells, close hold in three
+  modes at three corners; the HB delay cells were not tried.
+- After routing the crossbar, lane 10 and lane 11 regions are clocked about
+  15 ps before the western lanes and the sorter (run r19).
 
 Release 1.4
 -----------
@@ -115,7 +125,7 @@ Closed in this release:
 - The SRAM access edges are stated in the specification from the arbiter's
   rule, and the case ``lut_edge`` catches mutant 19 of the second draw.
 
-Hand-off views of release 1.4, the handed-off database:
+Hand-off views of release 1.4, the database handed off for the chip's first revision:
 
 =============================  ==============================================  ======================================
 view                           file                                            make target

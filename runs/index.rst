@@ -229,3 +229,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 7,676
      - ``r19_tree_trim.rst``
+   * - r20
+     - 726eac3
+     - release run of release 2.0: ``make signoff --release`` from a fresh clone, six SIGNOFF PASS with nothing open, every own check passed, 1.x files equal to r16, release 2.0 files equal to r19
+     - 54,805
+     - +112.7
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 7,676
+     - ``r20_release.rst``
