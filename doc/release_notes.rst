@@ -33,7 +33,9 @@ SIGNOFF_FLAGS=--record`` from a fresh clone) showed the 1.x files unchanged
 and found the views check 0.98 ps over its bound, and run r19 trimmed the
 tree's branches, which closed it, and wrote the record rows again. The
 release run r20 rebuilt the six releases from a fresh clone of 726eac3 and
-signed off each under the release bars.
+signed off each under the release bars. Run r22 repeated it on a replaced machine with
+sign-off 1.6d, from a fresh clone of b606f92, with the same six verdicts and
+figures.
 
 What it removes of the ECOs' costs, against release 1.4 (release runs r20
 and r16):

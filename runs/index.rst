@@ -240,3 +240,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 7,676
      - ``r20_release.rst``
+   * - r22
+     - b606f92
+     - ``make signoff --release`` from a fresh clone on a replaced machine with sign-off 1.6d: six SIGNOFF PASS with nothing open, every own check passed, CI passed, release 2.0 figures those of r20
+     - 54,805
+     - +112.7
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 7,676
+     - ``r22_release_check.rst``
