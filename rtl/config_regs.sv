@@ -58,7 +58,9 @@ module config_regs (
   localparam logic [1:0]  STATUS_ERROR   = 2'd3;
   localparam logic [11:0] LAST_CROSSING  = 12'd3563;   // crossings of the orbit, less one
 
-  // Status, handshake and the pending access are cleared by either reset.
+  // Status, the request decode and the pending access are cleared by either
+  // reset. The acknowledge and the response of the handshake are not cleared by
+  // the core reset (RESPONSE).
   logic rst_status;
 
   assign rst_status = rst_core | rst_config;
@@ -82,26 +84,33 @@ module config_regs (
   logic decoded;
   logic start;
   logic perform;
+  logic refuse;
 
+  // The synchronizer keeps sampling ring_req through a core reset, so that the
+  // handshake can finish or be refused while the core is in reset.
   sync_bit u_sync_req (
     .clk (clk),
-    .rst (rst_status),
+    .rst (rst_config),
     .d   (ring_req),
     .q   (req_seen)
   );
 
-  // The synchronizer reads low while it refills after a reset, so a low is only
-  // believed once both stages hold real samples of ring_req.
+  // The synchronizer reads low while it refills after a ring reset, so a low is
+  // only believed once both stages hold real samples of ring_req.
   always_ff @(posedge clk) begin
-    if (rst_status) begin
+    if (rst_config) begin
       sync_settled <= '0;
     end else begin
       sync_settled <= {sync_settled[0], 1'b1};
     end
   end
 
+  // A request that is high when the core leaves its reset, and not yet
+  // answered, was raised before or during the reset: it is refused with the
+  // error status and never performed. Nothing is performed in either reset.
   assign start   = req_seen & req_armed & ~core_ack & ~decoded;
-  assign perform = decoded & req_seen;
+  assign perform = decoded & req_seen & ~rst_status;
+  assign refuse  = sync_settled[1] & req_seen & ~req_armed & ~core_ack;
 
   // REQUEST DECODE
   // The request fields come straight from the ring domain. They are held since
@@ -209,29 +218,44 @@ module config_regs (
 
   always_ff @(posedge clk) begin
     if (rst_status) begin
-      req_armed   <= 1'b0;
-      decoded     <= 1'b0;
-      core_ack    <= 1'b0;
-      resp_status <= STATUS_DONE;
-      resp_rdata  <= '0;
+      req_armed <= 1'b0;
+      decoded   <= 1'b0;
     end else begin
       req_armed <= req_armed | (sync_settled[1] & ~req_seen);
       decoded   <= start;
-      if (perform) begin
-        core_ack   <= 1'b1;
-        resp_rdata <= access_read ? read_value : 32'd0;
-        if (access_error) begin
-          resp_status <= STATUS_ERROR;
-        end else if (access_sram && pending) begin
-          resp_status <= STATUS_BUSY;
-        end else if (access_sram) begin
-          resp_status <= STATUS_PENDING;
-        end else begin
-          resp_status <= STATUS_DONE;
-        end
-      end else if (~req_seen) begin
-        core_ack <= 1'b0;
+    end
+  end
+
+  // Only the ring reset, which also clears the ring node, ends a handshake
+  // here. Through a core reset core_ack stays high until the ring node has
+  // dropped its request.
+  always_ff @(posedge clk) begin
+    if (rst_config) begin
+      core_ack <= 1'b0;
+    end else if (perform | refuse) begin
+      core_ack <= 1'b1;
+    end else if (~req_seen) begin
+      core_ack <= 1'b0;
+    end
+  end
+
+  // The response loads only at the edge that raises core_ack and has no reset,
+  // so it holds while the ring node may still see core_ack high.
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      resp_rdata <= access_read ? read_value : 32'd0;
+      if (access_error) begin
+        resp_status <= STATUS_ERROR;
+      end else if (access_sram && pending) begin
+        resp_status <= STATUS_BUSY;
+      end else if (access_sram) begin
+        resp_status <= STATUS_PENDING;
+      end else begin
+        resp_status <= STATUS_DONE;
       end
+    end else if (refuse) begin
+      resp_rdata  <= '0;
+      resp_status <= STATUS_ERROR;
     end
   end
 

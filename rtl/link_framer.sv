@@ -164,7 +164,8 @@ module link_framer (
   assign crc_next  = crc_apply(WORD_MATRIX, crc_start, {{(160-WIDTH){1'b0}}, word});
   assign crc_last  = crc_apply(TOWER_MATRIX, crc_q, {64'd0, lower});
 
-  // A frame starts only if the link works at the edge that puts word 0 on the pins, and stops if the link is reset.
+  // A frame starts only if the link works at the edge that puts word 0 on the pins, and stops if the link is
+  // reset. It ends with its last word, so a slot count that restarts at 0 loads no word after it.
   assign frame_next = (first_word ? twr_framed : frame_active) & ~rst_link;
 
   always_ff @(posedge clk_core) begin
@@ -173,7 +174,7 @@ module link_framer (
       crc_q        <= '0;
       frm          <= '0;
     end else if (link_edge) begin
-      frame_active <= frame_next;
+      frame_active <= frame_next & ~last_word;
       crc_q        <= crc_next;
       if (!frame_next) begin
         frm <= '0;

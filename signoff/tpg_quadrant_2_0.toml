@@ -98,7 +98,7 @@ reason = "request held stable while ring_req is high; the core samples it only a
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.resp_status", "u_config.resp_rdata"]
-reason = "response held stable while core_ack is high; the ring node samples it only after its synchronized copy of core_ack"
+reason = "response loaded only at the core edge that raises core_ack and cleared by no reset, so it holds from before core_ack rises until the ring node has dropped its request and seen core_ack low; the ring node samples it only after its synchronized copy of core_ack"
 
 # Structure
 [[allow]]
