@@ -351,7 +351,9 @@ its lane is masked. Thresholds, fractions, windows and the crossing offset can b
 time and apply to whole crossings in each stage. rst_core_n keeps the registers and the SRAM
 contents, so only steps 7 to 10 are repeated after it. rst_ring_n clears the registers, the
 crossing offset included, but leaves the SRAM contents and the alignment, so after a ring reset steps
-4 and 6 to 10 are repeated.
+4 and 6 to 10 are repeated. Either reset drops an SRAM access that is pending at the reset, with
+nothing written, and ``STATUS[1]`` falls as it does after a performed one, so software sends that
+LUT or map access again as well.
 
 Scan
 ----

@@ -12,7 +12,7 @@ port               width  side    clock      meaning
 =================  =====  ======  =========  ================================================================
 clk_core           1      north              1122.2 MHz, period 0.891 ns
 clk_link           1      north              561.1 MHz, phase-aligned with clk_core, period 1.782 ns
-clk_ring           1      north              50 MHz, asynchronous to both
+clk_ring           1      north              asynchronous to both; any period from that of clk_core up works, and the port budgets are for 50 MHz
 clk_scan           1      north              100 MHz, modes ``shift`` and ``capture`` only
 rst_core_n         1      north   none       core reset, asynchronous assertion
 rst_link_n         1      north   none       link reset, asynchronous assertion
@@ -80,7 +80,8 @@ flag and the parity of header bits 25 and 26. An address not in this table
 gives the error status, and so does a write of ``CROSSING_OFFSET`` whose data
 bits [11:0] are over 3563. Such a write leaves the register and the flag
 unchanged, and bits [31:12] play no part in the check (a write of 0x00001005
-writes 5, with bit 12 at 1).
+writes 5, with bit 12 at 1). A write to an RO register is answered done and
+changes nothing.
 
 =======  ===============  ======  ============================================================
 address  name             access  fields
@@ -104,7 +105,7 @@ address  name             access  fields
 0x10+l   WINDOW_l         RW      [5:0] prompt_lo; [13:8] prompt_hi; [21:16] delayed_lo;
                                   [29:24] delayed_hi (lane l = 0 to 11)
 0x20+k   READBACK_k       RO      data of the last SRAM read, bits [32k+31:32k] (k = 0 to 7);
-                                  a LUT read fills k = 0 and 1
+                                  a LUT read fills k = 0 and 1 and clears k = 2 to 7
 =======  ===============  ======  ============================================================
 
 ``CONTROL[0]`` and every register from 0x02 and 0x04 to 0x1B take effect in
@@ -118,12 +119,15 @@ that header bit 26 of the current frames carries ("tpg_quadrant
 specification", section Link frame).
 The windows are held in the lanes and the thresholds, fractions and ET shift
 in the tower builder, and a write to one of them completes one core edge later
-than a write to ``CONTROL``, ``LANE_MASK`` or ``CROSSING_OFFSET``. The sticky
-bits of ``STATUS`` and ``READBACK`` are cleared by a core reset, a ring reset or a write of
-``CONTROL[2]``, and a write of ``CONTROL[2]`` in the same crossing as a new
-error leaves that error set. The ring reset reaches the core registers
-through a synchronizer, so they read 0 from the fifth core edge after
-``rst_ring_n`` rises.
+than a write to ``CONTROL``, ``LANE_MASK`` or ``CROSSING_OFFSET``.
+
+The sticky bits of ``STATUS`` and ``READBACK`` are cleared by a core reset or
+a ring reset, and they stay 0 until the fifth core edge after that reset ends.
+A write of ``CONTROL[2]`` clears the bits that stand at the edge at which it
+completes, and an error that sets its bit at a later edge stays set. A lane
+alignment error sets its bit at the third core edge after its marker is on the
+pins. The ring reset reaches the core registers through a synchronizer, so
+they read 0 from the fifth core edge after ``rst_ring_n`` rises.
 
 SRAM access words. A LUT write carries the 64-bit word for one ADC code of
 one lane. A map write carries one 256-bit map word. A read is taken like a
@@ -144,7 +148,8 @@ Where two requests meet on one address or resource, the outcome is:
 | ring access to the map during a data crossing    | the same, at the first edge with no map read of a data         |
 |                                                  | crossing                                                       |
 +--------------------------------------------------+----------------------------------------------------------------+
-| second SRAM access while one is pending          | refused with status busy; nothing is written                   |
+| second SRAM access while one is pending          | refused with status busy; nothing is written; an access taken  |
+|                                                  | at the edge at which ``STATUS[1]`` falls is refused as busy    |
 +--------------------------------------------------+----------------------------------------------------------------+
 | register access while an SRAM access is pending  | performed at once (a mask write that frees the SRAM included)  |
 +--------------------------------------------------+----------------------------------------------------------------+
@@ -167,12 +172,16 @@ Where two requests meet on one address or resource, the outcome is:
 | realign write (``CONTROL[1]``) loaded at the     | frame N is sent with its number, flag and parity; the first    |
 | edge that starts c0 of crossing N or later       | frame of the new alignment has flag 0 and the other parity     |
 +--------------------------------------------------+----------------------------------------------------------------+
-| write of ``CONTROL[2]`` with a new error         | the new error stays set                                        |
+| write of ``CONTROL[2]`` with a new error         | an error that sets its bit after the edge at which the write   |
+|                                                  | completes stays set                                            |
 +--------------------------------------------------+----------------------------------------------------------------+
 | marker of an unmasked lane on a slot other than  | sticky error bit of the lane, and nothing else; a lane with no |
-| 27, after alignment                              | marker at slot 27 is empty in the next crossing                |
+| 27, after alignment                              | marker at slot 27 is empty in the next crossing; unmasked by   |
+|                                                  | ``LANE_MASK`` as it stands in the marker's cycle, not by the   |
+|                                                  | crossing's copy                                                |
 +--------------------------------------------------+----------------------------------------------------------------+
-| marker of a masked lane                          | ignored                                                        |
+| marker of a masked lane                          | ignored; masked by ``LANE_MASK`` as it stands in the marker's  |
+|                                                  | cycle, not by the crossing's copy                              |
 +--------------------------------------------------+----------------------------------------------------------------+
 | ring write to a register the core is reading     | the core uses the old value until slot 0 of the next crossing  |
 |                                                  | reaches the stage that reads it                                |
@@ -184,8 +193,9 @@ Where two requests meet on one address or resource, the outcome is:
 |                                                  | restarts the count from 0, toggles the parity and clears the   |
 |                                                  | flag                                                           |
 +--------------------------------------------------+----------------------------------------------------------------+
-| lane input in the first cycle after rst_core_n   | ignored until the fifth core edge after the rise, then taken   |
-| rises                                            | as the first cycle of the alignment search                     |
+| lane input in the first cycle after rst_core_n   | ignored; the input on the pins in the cycle that ends at the   |
+| rises                                            | fifth core edge after the rise is the first cycle of the       |
+|                                                  | search                                                         |
 +--------------------------------------------------+----------------------------------------------------------------+
 | rst_link_n alone in mid-traffic                  | ``link_data`` zero; the core runs on; frames restart whole at  |
 |                                                  | the first word 0 after the link domain works                   |

@@ -379,19 +379,19 @@ aligns, and it counts only lanes that sent a marker near the candidate, so
 five lanes of data out of twelve still align. A lane one slot early loses the
 vote to the others.
 
-Once aligned, the counter runs free. A marker of an unmasked lane in any slot
-but 27 sets that lane's sticky alignment error bit and is otherwise ignored.
-A lane whose marker moved to another slot sent none at slot 27, so it is
-taken as empty in the crossing that follows. The
-counter aligns again only after a core reset or a write of ``CONTROL[1]``.
-That write drops alignment at once: no data crossing starts after it, frames
-already started are completed, and the search above starts again from the
-next cycle. Every new alignment restarts the crossing count from 0 at its
-first framed crossing, toggles the alignment parity there, clears the flag
-and keeps ``CROSSING_OFFSET``. The crossing number is then not the orbit
-position, and bit 25 is clear, until the offset is written again with the new
-parity (see Link frame). Frames of crossings that had started before a
-realign write keep their number, flag and parity.
+Once aligned, the counter runs free. From cycle t0 + 15, a marker of an
+unmasked lane in any slot but 27 sets that lane's sticky alignment error bit
+and is otherwise ignored. A lane whose marker moved to another slot sent none
+at slot 27, so it is taken as empty in the crossing that follows. The counter
+aligns again only after a core reset or a write of ``CONTROL[1]``. That write
+drops alignment at once: no data crossing starts after it, frames already
+started are completed, and the search above starts again with the cycle that
+starts one edge after the write completes. Every new alignment restarts the
+crossing count from 0 at its first framed crossing, toggles the alignment
+parity there, clears the flag and keeps ``CROSSING_OFFSET``. The crossing
+number is then not the orbit position, and bit 25 is clear, until the offset
+is written again with the new parity (see Link frame). Frames of crossings
+that had started before a realign write keep their number, flag and parity.
 
 Crossing flags. Crossing N carries data on lane l when lane l is unmasked and
 its marker is at slot 27 of crossing N-1. Crossing N carries data when any
@@ -550,7 +550,7 @@ forwards arrives cut at the next node, which discards it in turn.
 For its own request the node performs the access and then sends a response
 in place of the request. The response is byte 0 zero, byte 1 with bit 7 set
 and the request's opcode and lane, byte 2 the address, byte 3 the status, and
-for a register read four data bytes.
+for a register read four data bytes, zero unless the status is done.
 
 ======  ========  ============================================================
 status  name      meaning
@@ -563,6 +563,9 @@ status  name      meaning
                   ``CROSSING_OFFSET`` with data bits [11:0] over 3563
 ======  ========  ============================================================
 
+Error takes precedence over busy, so a LUT access to lane 12 to 15 or a map
+access above 63 is answered error while another access is pending.
+
 The controller keeps one request outstanding on the ring. A response waits
 until the node's output has been idle for a cycle. A packet that arrives
 while the node sends its response is discarded.
@@ -571,7 +574,8 @@ When the node forwards nothing in the meantime, and clk_ring is no faster than
 clk_core, the response to a request starts within 32 ring cycles after its
 last byte. While the core is in reset, the node answers with the error status
 without a handshake with the core, and the response starts within 16 ring
-cycles.
+cycles. A register write that completes at or before the edge at which a core
+reset clears the core stands, and its response may be error.
 
 The edge at which the core completes a register write follows from the last
 byte of its packet. Let r be the clk_ring edge that takes the last byte of the

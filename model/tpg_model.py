@@ -84,7 +84,7 @@ ERROR_SET_DELAY = 2         # sticky error set at the edge two after the marker'
 REGISTER_READ_ERROR_DATA = True   # a refused register read still carries four data bytes
 REALIGN_KEEPS_STARTED = True      # a realign write completes the frames of crossings already started
 WRONG_SLOT_EMPTIES_NEXT = False   # a wrong-slot marker only sets the sticky error
-CLEAR_KEEPS_SAME_CROSSING = True  # a CONTROL[2] write leaves errors of its own crossing set
+CLEAR_KEEPS_SAME_CROSSING = False  # a CONTROL[2] write clears every error set by its completion edge
 
 
 class AmbiguousTiming(Exception):
