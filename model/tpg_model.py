@@ -85,6 +85,7 @@ REGISTER_READ_ERROR_DATA = True   # a refused register read still carries four d
 REALIGN_KEEPS_STARTED = True      # a realign write completes the frames of crossings already started
 WRONG_SLOT_EMPTIES_NEXT = False   # a wrong-slot marker only sets the sticky error
 CLEAR_KEEPS_SAME_CROSSING = False  # a CONTROL[2] write clears every error set by its completion edge
+REALIGN_CYCLE_IGNORED = True      # a marker in the cycle that a realign write's edge starts is not judged
 
 
 class AmbiguousTiming(Exception):
@@ -700,6 +701,10 @@ def simulate(pins, link_phase, events, phase_detect="alignment"):
                 if e.kind == "register" and e.args[0] == REG_CONTROL and e.args[1] & 2]
     interrupts += [(x, "realign", x) for x in realigns]
     interrupts.sort()
+    if REALIGN_CYCLE_IGNORED:
+        for x in realigns:
+            if 0 < x <= count:
+                valid[x - 1] = 0
     epochs = []
     search = core_windows[0].work - 1
     while search < count:

@@ -497,6 +497,38 @@ def test_realign_keeps_the_flag_of_started_frames():
     assert next(f for f in frames if f[0] == 238) == (238, 500, 0, 0)
 
 
+def test_realign_in_the_other_phase_leaves_one_link_cycle_empty():
+    # frame 154 is on the pins from 169 to 196; the realign loaded at edge 154 searches from 155, where the
+    # moved markers start, and the first frame of the new alignment follows at 199
+    markers = frame_marks(41, 5)
+    markers.update(frame_marks(155, 6))
+    events = setup_events() + [tm.Event(155, "register", (tm.REG_CONTROL, 2))]
+    result = tm.simulate(stim(500, markers), 1, events)
+    assert aligned_t0(result) == [41, 155]
+    starts = {c0: (words, first) for c0, _, words, first in result.frames}
+    words, first = starts[154]
+    assert first == 169 and result.link_data[195:197] == [words[13]] * 2
+    assert result.link_data[197:199] == [0, 0]
+    words, first = starts[184]
+    assert first == 199 and result.link_data[199] == words[0]
+    assert result.errors == []
+
+
+def test_marker_in_the_cycle_of_the_realign_edge_is_ignored():
+    # loaded at edge 155 the realign drops alignment there, so the marker of cycle 155 is neither a
+    # wrong-slot error nor searched; loaded one edge later it is still judged by the old alignment
+    markers = frame_marks(41, 5)
+    markers.update(frame_marks(155, 6))
+    events = setup_events() + [tm.Event(156, "register", (tm.REG_CONTROL, 2))]
+    result = tm.simulate(stim(500, markers), 1, events)
+    assert aligned_t0(result) == [41, 183]
+    assert result.errors == []
+    events = setup_events() + [tm.Event(157, "register", (tm.REG_CONTROL, 2))]
+    result = tm.simulate(stim(500, markers), 1, events)
+    assert aligned_t0(result) == [41, 183]
+    assert sorted((e.edge, e.lane) for e in result.errors) == [(157, lane) for lane in range(tm.LANES)]
+
+
 # SRAM ACCESS EDGES
 
 def test_lut_write_is_performed_at_the_first_idle_edge_two_after_it_is_taken():
