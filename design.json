@@ -70,7 +70,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=phase_other",
+      "+test=phase_other,realign_gap",
       "+test=empty_masked",
       "+test=config_change",
       "+test=ring_access",

@@ -1463,6 +1463,66 @@ def case_flag_realign():
         for wait, address, value in writes])
     return run
 
+REALIGN_GAP_OFFSETS = (0, -1, -2, -3)   # edges from c0 to the realign, before the unknown ring phase is added
+REALIGN_GAP_CROSSINGS = 5               # data crossings on each grid up to the one that the realign meets
+
+
+def link_gaps(result):
+    """Frames whose word 0 follows the last word of the frame before after one empty link cycle."""
+    firsts = sorted(first for _, _, _, first in result.frames)
+    return [(before, after) for before, after in zip(firsts, firsts[1:])
+            if after - (before + 2 * tm.FRAME_WORDS) == 2]
+
+
+def case_realign_gap():
+    run = Run("realign_gap", 2323, link_phase=1, ring_period=EDGE_RING_PS)
+    standard_setup(run, codes=4)
+    run.sync()
+    first = grid_marker(run, len(run.pins) + 16, phase_ok=False)
+
+    # Each realign write completes k + a edges after c0 of a data crossing, a (0 to 3) being the unknown
+    # ring phase, so one write per alternative completes at c0. The lanes then mark at c0 + 1, which the
+    # new alignment takes as t0, and its first frame follows frame c0 after one empty link cycle. A write
+    # two or more edges before c0 aligns on the marker of c0, off the moved lanes, so k runs from 0 down
+    # and each alternative meets c0 before that.
+    completions = edge_completions(tm.register_write(tm.REG_CONTROL, 2))
+    writes = []
+    c0 = first + 1
+    for k in REALIGN_GAP_OFFSETS:
+        crossings = 0
+        while True:
+            run.crossing(c0, ALL)
+            crossings += 1
+            wait = c0 + k - completions[0]
+            if crossings >= REALIGN_GAP_CROSSINGS and wait % 3 == 0 and wait >= run.ring_time + 3:
+                break
+            c0 += tm.SLOTS
+        run.wait_until(wait)
+        run.access(tm.register_write(tm.REG_CONTROL, 2))
+        writes.append(wait)
+        run.add_mark(c0 + 1, ALL)
+        c0 += tm.SLOTS + 2
+    for _ in range(REALIGN_GAP_CROSSINGS):
+        run.crossing(c0, ALL)
+        c0 += tm.SLOTS
+    run.read_register(tm.REG_ID)
+    run.idle(c0 + 60 - len(run.pins))
+    run.phase_detects = ["alignment", "first_frame"]
+
+    run.alternatives = len(completions)
+    run.alternative_events.append(lambda alternative: [
+        tm.Event(wait + completions[alternative] + 1, "register", (tm.REG_CONTROL, 2)) for wait in writes])
+    for alternative in range(run.alternatives):
+        result = tm.simulate(run.pins, run.link_phase, run.event_list(alternative))
+        gaps = link_gaps(result)
+        if not gaps:
+            raise ValueError(f"{run.name}: alternative {alternative} has no gap of one link cycle")
+        for before, after in gaps:
+            print(f"{run.name}: alternative {alternative}, link_data zero in cycles {after - 2} and "
+                  f"{after - 1} between the frames from {before} and {after}")
+    return run
+
+
 LUT_EDGE_RESETS = (0, 40, 41)    # core cycles of the reset ahead of each group of writes
 LUT_EDGE_ORDER = 2               # seed of the order of the writes in each group
 
@@ -1523,7 +1583,8 @@ def case_lut_edge():
 CASES = [case_workload, case_phase_other, case_empty_masked, case_config_change, case_ring_access,
          case_align, case_reset_core, case_reset_link, case_reset_ring, case_random_1, case_random_2,
          case_scan_mode, case_crossing_wrap, case_offset_edge, case_offset_resets, case_offset_capture,
-         case_flag_edge, case_flag_alignment, case_flag_realign, case_lut_edge]
+         case_flag_edge, case_flag_alignment, case_flag_realign, case_lut_edge,
+         case_realign_gap]
 
 
 def main():

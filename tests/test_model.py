@@ -552,7 +552,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 RUNS = ["workload", "phase_other", "empty_masked", "config_change", "ring_access", "align",
         "reset_core", "reset_link", "reset_ring", "random_1", "random_2", "scan_mode",
         "crossing_wrap", "offset_edge", "offset_resets", "offset_capture", "flag_edge", "flag_alignment",
-        "flag_realign", "lut_edge"]
+        "flag_realign", "lut_edge", "realign_gap"]
 RING_KINDS = {1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 15}
 
 
