@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: all synth floorplan pdn place ir equiv test check early layout-check picture clean
 
-all: place
+all: place-2.0
 
 # FLOW
 # Releases 1.0 and 1.1 are built from the copy of the sources that source-1.0 writes.
@@ -116,11 +116,15 @@ clock-report gating-report cell-report:
 	$(FLOW) $@
 
 # CHECKS
-# The model tests of the project's sources and of the patched copies of releases 1.0, 1.2 and 1.4.
-# Each in its own run, since all import a model of the same name. The release 1.0 test of the design
-# description's run list is left out on the copy, whose runs name the copy's case folders.
-test: source-1.0 source-1.2 source-1.4
+# The model tests of the project's sources.
+test:
 	python3 -m pytest -q tests
+
+# The model tests of the patched copies of releases 1.0, 1.2 and 1.4, each in its own run, since all
+# import a model of the same name. The release 1.0 test of the design description's run list is left
+# out on the copy, whose runs name the copy's case folders.
+.PHONY: test-1.x
+test-1.x: source-1.0 source-1.2 source-1.4
 	python3 -m pytest -q $(BUILD)/release_1_0/tests -k "not test_design_lists_every_run"
 	python3 -m pytest -q $(BUILD)/release_1_2/tests
 	python3 -m pytest -q $(BUILD)/release_1_4/tests
@@ -150,7 +154,7 @@ check-2.0:
 # Its own stages and build folder, from synthesis of the project's sources to the GDS.
 BUILD_2_0 ?= $(CURDIR)/build/flow_2_0
 FLOW_2_0 = $(MAKE) -C flow -f release_2_0.mk BUILD_2_0=$(BUILD_2_0)
-STAGES_2_0 := synth floorplan pdn place ir equiv spares cts route final gds spare-list
+STAGES_2_0 := synth floorplan pdn place ir equiv equiv-place spares cts route final gds spare-list
 .PHONY: $(addsuffix -2.0,$(STAGES_2_0))
 $(addsuffix -2.0,$(STAGES_2_0)):
 	$(FLOW_2_0) $(@:-2.0=)

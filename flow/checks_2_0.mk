@@ -92,13 +92,15 @@ cell-report-2.0:
 	@cat $(REPORT_DIR)/cells_final.rpt $(REPORT_DIR)/spares_final.rpt
 
 # SCAN SHIFT
-# The final netlist with the chain order of the stitching. Spare flops are on no chain.
+# The final netlist with the chain order of the stitching, or another stage's netlist in SCAN_2_0_NETLIST.
+# Spare flops are on no chain.
 SCAN_2_0_DIR = $(BUILD_2_0)/scan_sim
+SCAN_2_0_NETLIST ?= $(FINAL_2_0)/$(DESIGN).v
 
 scan-sim-2.0:
-	$(call require,$(FINAL_2_0)/$(DESIGN).v $(CHAINS_2_0))
+	$(call require,$(SCAN_2_0_NETLIST) $(CHAINS_2_0))
 	$(call step,scan_sim,SCAN_SIM='$(call SIM_NETLIST_RUN,{top},{files},)' python3 scripts/scan_shift.py \
-		--netlist $(FINAL_2_0)/$(DESIGN).v --chains $(CHAINS_2_0) --out $(SCAN_2_0_DIR),^scan shift: PASS)
+		--netlist $(SCAN_2_0_NETLIST) --chains $(CHAINS_2_0) --out $(SCAN_2_0_DIR),^scan shift: PASS)
 
 # SCAN CAPTURE
 # Each seed loads the final netlist through its chains, with the spare flops left out of the register

@@ -1,5 +1,6 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/registers.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -19,7 +20,7 @@ RTL_FILES := $(filter-out rtl/checks/%,$(DESIGN_FILES))
 
 # INPUTS
 SCRIPTS := $(ROOT)/flow/2_0
-FLOW_FILES := $(ROOT)/flow/release_2_0.mk $(ROOT)/tools/tools.mk
+FLOW_FILES := $(ROOT)/flow/release_2_0.mk $(ROOT)/tools/tools.mk $(ROOT)/tools/registers.mk
 SDC_FILES := $(addprefix $(ROOT)/constraints/,common.sdc func.sdc shift.sdc capture.sdc)
 LAYOUT_FILES := $(FLOW_FILES) $(SCRIPTS)/settings.tcl $(SCRIPTS)/checks.tcl
 SPARE_FILES := $(SCRIPTS)/spare_settings.tcl
@@ -62,7 +63,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan pdn place ir equiv spares cts route final gds spare-list clean
+.PHONY: synth floorplan pdn place ir equiv equiv-place spares cts route final gds spare-list clean
 
 # STAGES
 synth:
@@ -95,6 +96,16 @@ equiv: synth
 # Fixed groups on the placed design, ahead of the clock tree.
 spares: place
 	$(call stage,spares,$(SPARES_INPUTS),$(call PNR_RUN,flow/2_0/spares.tcl),$(BUILD_2_0)/spares/$(DESIGN).odb)
+
+# The netlist of the spares stage, the last before the clock tree, with scan, repair and spare cells,
+# against the RTL in mode func.
+EQUIV_PLACE_DIR = $(shell mkdir -p $(BUILD_2_0)/equiv_place && cd $(BUILD_2_0)/equiv_place && pwd -P)
+
+equiv-place: spares
+	$(call stage,equiv_place,$(BUILD_2_0)/spares/$(DESIGN).v $(addprefix $(ROOT)/,$(RTL_FILES)) $(BUILD_2_0)/synth/$(DESIGN).v \
+		$(ROOT)/tools/equivalence/job.yaml $(ROOT)/scripts/remove_output.py $(FLOW_FILES),\
+		$(call EQUIV_LAYOUT_RUN,$(EQUIV_PLACE_DIR),$(BUILD_2_0)/spares/$(DESIGN).v,$(addprefix $(ROOT)/,$(RTL_FILES)),\
+		$(BUILD_2_0)/synth/stages),$(EQUIV_PLACE_DIR)/report.json)
 
 # CLOCK TREE, ROUTING AND GDS
 # $(call EXTRACT_RUN,DEF,SPEF), OpenROAD's extraction, as at sign-off.

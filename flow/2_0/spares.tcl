@@ -459,7 +459,7 @@ close $file
 # OUTPUTS
 write_db $out/$top.odb
 write_def $out/$top.def
-write_verilog $out/$top.v
+write_verilog -remove_cells [list $tap_cell] $out/$top.v
 
 if {[llength $faults]} {
   fail [join [lrange $faults 0 19] {; }]
