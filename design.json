@@ -75,7 +75,7 @@
       "+test=config_change",
       "+test=ring_access",
       "+test=align",
-      "+test=reset_core",
+      "+test=reset_core,short_reset,reset_at_ack",
       "+test=reset_link",
       "+test=reset_ring",
       "+test=random_1,random_2",

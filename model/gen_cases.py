@@ -1,3 +1,4 @@
+import math
 import os
 import random
 import sys
@@ -13,6 +14,8 @@ RING_LATENCY = 20            # ring cycles from the last request byte to the res
 RING_GAP = 3                 # idle ring cycles after every response
 HANDSHAKE_RESET = 2          # ring cycles from the last byte of a request to a core reset that meets its handshake
 SHORT_CORE_RESET = 4         # core cycles, the shortest reset the interface allows
+LONG_CORE_RESET_PS = 200000  # ten ring cycles of the slow ring
+ACK_RING_EDGES = tm.REQUEST_RING_EDGES + 1   # first ring edge after r that samples the acknowledge
 MAX_REPEAT = 1 << 15
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -27,6 +30,8 @@ KIND_SYNC = 8
 KIND_CUT = 9
 KIND_DEADLINE = 10
 KIND_SCAN = 11
+KIND_CORE_RESET = 12
+KIND_OTHER_RESPONSE = 13
 KIND_END = 15
 
 
@@ -160,6 +165,22 @@ class Run:
         reply, effect = self.target.access(packet, core_in_reset)
         self.transact(packet, reply, deadline=deadline)
         return reply, effect
+
+    def reset_during_access(self, packet, replies, ring_edge, core_edge, length):
+        """A request whose handshake meets a core reset of `length` ps, with any one of the replies
+        accepted. Counting core edges from ring edge r + ring_edge on, where r takes the last byte, the
+        pin falls just before edge number core_edge."""
+        for byte in packet:
+            self.ring_line(KIND_BYTE, 0, byte)
+        self.ring_line(KIND_DEADLINE, tm.RESPONSE_DEADLINE)
+        self.ring_line(KIND_IDLE, ring_edge - 1)
+        self.ring_line(KIND_CORE_RESET, length, core_edge)
+        for index, reply in enumerate(replies):
+            for byte in reply:
+                self.ring_line(KIND_OTHER_RESPONSE if index else KIND_RESPONSE, 0, byte)
+        # the next request must not reach the node before the core works again
+        self.ring_idle(RING_GAP + math.ceil(length / self.ring_period))
+        self.ring_time += (len(packet) + RING_LATENCY + len(replies[0])) * self.ratio
 
     def forward(self, packet):
         out = tm.forwarded(packet)
@@ -805,6 +826,62 @@ def case_reset_core():
     reply, _ = run.access(packet, core_in_reset=True, deadline=tm.RESPONSE_DEADLINE)
     assert reply[3] == tm.STATUS_ERROR
     run.read_register(tm.REG_THR_MIN, deadline=tm.RESPONSE_DEADLINE)
+    return run
+
+
+# CORE RESET IN THE RING HANDSHAKE
+# Both cases run on the slow ring with no traffic, so link_data stays zero and the core resets of the ring
+# script leave the expected stream alone. The bench places each reset against the core clock.
+
+def case_short_reset():
+    run = Run("short_reset", 2323, ring_period=SLOW_RING_PS)
+    run.start()
+    run.hold()
+    run.ring_idle(16)
+    run.setup_write(tm.REG_LANE_MASK, 0x5A5)
+    length = SHORT_CORE_RESET * CORE_PS
+    packet = tm.register_write(tm.REG_LANE_MASK, 0xABC)
+
+    # The pin falls just before the first core edge after the ring node raises its request, so the core
+    # is cleared ahead of the edge that would complete the write, and the reset is over long before the
+    # next ring edge.
+    assert tm.CLEAR_EDGE < tm.WRITE_CORE_EDGES[0]
+    reply, _ = run.target.access(packet, core_in_reset=True)
+    run.reset_during_access(packet, [reply], tm.REQUEST_RING_EDGES, 1, length)
+    run.read_register(tm.REG_LANE_MASK, deadline=tm.RESPONSE_DEADLINE)
+
+    # Here it falls after the last edge that may complete the write and clears the core before the ring
+    # node can sample the acknowledge.
+    assert tm.WRITE_CORE_EDGES[1] + 1 + tm.CLEAR_EDGE < run.ratio
+    replies, effect = run.target.access_reset_after_take(packet)
+    run.reset_during_access(packet, replies, tm.REQUEST_RING_EDGES, tm.WRITE_CORE_EDGES[1] + 1, length)
+    run.events.append(tm.Event(run.hold_cycle + 1, "register", effect[1:]))
+    run.read_register(tm.REG_LANE_MASK, deadline=tm.RESPONSE_DEADLINE)
+    run.sync()
+    run.idle(40)
+    return run
+
+
+def case_reset_at_ack():
+    run = Run("reset_at_ack", 2424, ring_period=SLOW_RING_PS)
+    rng = run.rng
+    run.start()
+    run.hold()
+    run.ring_idle(16)
+    run.setup_write(tm.REG_LANE_MASK, 0xABC)
+    run.setup_map(5, map_word(rng))
+
+    # The core acknowledges within five core edges of ring edge r + 2, so the next ring edge is the
+    # first to sample the acknowledge, and the pin falls just before the first core edge after it.
+    assert tm.WRITE_CORE_EDGES[1] < run.ratio
+    for packet in (tm.register_read(tm.REG_LANE_MASK), tm.lut_write(0, 0x5A, lut_word(rng, 3000)),
+                   tm.map_read(5)):
+        replies, _ = run.target.access_reset_after_take(packet)
+        run.reset_during_access(packet, replies, ACK_RING_EDGES, 1, LONG_CORE_RESET_PS)
+    run.read_register(tm.REG_LANE_MASK, deadline=tm.RESPONSE_DEADLINE)
+    run.read_register(tm.REG_READBACK, deadline=tm.RESPONSE_DEADLINE)
+    run.sync()
+    run.idle(40)
     return run
 
 
@@ -1583,8 +1660,8 @@ def case_lut_edge():
 CASES = [case_workload, case_phase_other, case_empty_masked, case_config_change, case_ring_access,
          case_align, case_reset_core, case_reset_link, case_reset_ring, case_random_1, case_random_2,
          case_scan_mode, case_crossing_wrap, case_offset_edge, case_offset_resets, case_offset_capture,
-         case_flag_edge, case_flag_alignment, case_flag_realign, case_lut_edge,
-         case_realign_gap]
+         case_flag_edge, case_flag_alignment, case_flag_realign, case_lut_edge, case_realign_gap,
+         case_short_reset, case_reset_at_ack]
 
 
 def main():

@@ -378,6 +378,11 @@ def response(packet, status, data=None):
     return reply
 
 
+def error_response(packet):
+    data = 0 if (packet[1] >> 4) & 7 == OP_REG_READ and REGISTER_READ_ERROR_DATA else None
+    return response(packet, STATUS_ERROR, data)
+
+
 def forwarded(packet):
     """Bytes that leave the node for a packet that is not its own, or None if it is its own."""
     if len(packet) >= 2 and packet[1] & 0x80:
@@ -428,8 +433,7 @@ class ConfigTarget:
                 or (opcode in (OP_MAP_WRITE, OP_MAP_READ) and address >= MAP_WORDS)
                 or (opcode in (OP_REG_WRITE, OP_REG_READ) and not assigned)
                 or (opcode == OP_REG_WRITE and not offset_accepted(address, payload))):
-            data = 0 if opcode == OP_REG_READ and REGISTER_READ_ERROR_DATA else None
-            return response(packet, STATUS_ERROR, data), None
+            return error_response(packet), None
         if opcode == OP_REG_WRITE:
             if address in WRITE_MASKS:
                 self.registers[address] = payload & WRITE_MASKS[address]
@@ -450,6 +454,25 @@ class ConfigTarget:
             effect = ("map_read", address)
         self.pending = effect
         return response(packet, STATUS_PENDING), effect
+
+    def core_reset(self):
+        """rst_core_n pulled low: READBACK and a pending SRAM access are cleared."""
+        self.readback = [0] * 8
+        self.pending = None
+
+    def access_reset_after_take(self, packet):
+        """A core reset that falls after the core has taken the request and before the ring node has
+        taken its response: (accepted responses, effect). The access stands, and the response is its
+        own or the error status. The reset drops a pending SRAM access, so a word that it writes is
+        unknown from then on."""
+        reply, effect = self.access(packet)
+        replies = [reply] if reply[3] == STATUS_ERROR else [reply, error_response(packet)]
+        if effect is not None and effect[0] == "lut":
+            self.lut[effect[1]].pop(effect[2], None)
+        elif effect is not None and effect[0] == "map":
+            self.map.pop(effect[1], None)
+        self.core_reset()
+        return replies, effect
 
     def perform(self):
         """Carry out the pending SRAM access."""

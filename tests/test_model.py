@@ -217,6 +217,24 @@ def test_config_target_statuses():
     assert target.register_value(tm.REG_READBACK) == 0xAB
 
 
+def test_core_reset_after_the_take_accepts_the_own_response_or_error():
+    target = tm.ConfigTarget()
+    target.access(tm.register_write(tm.REG_LANE_MASK, 0xABC))
+    replies, _ = target.access_reset_after_take(tm.register_read(tm.REG_LANE_MASK))
+    assert replies == [[0, 0x90, 2, tm.STATUS_DONE, 0, 0, 0x0A, 0xBC], [0, 0x90, 2, tm.STATUS_ERROR, 0, 0, 0, 0]]
+    target.access(tm.lut_write(0, 9, 0x55))
+    target.perform()
+    replies, _ = target.access_reset_after_take(tm.lut_write(0, 9, 0x66))
+    assert [reply[3] for reply in replies] == [tm.STATUS_PENDING, tm.STATUS_ERROR]
+    assert 9 not in target.lut[0] and target.pending is None
+    target.access(tm.map_write(5, 0x77))
+    replies, _ = target.access_reset_after_take(tm.map_read(5))
+    assert [reply[3] for reply in replies] == [tm.STATUS_BUSY, tm.STATUS_ERROR]
+    assert target.pending is None and target.register_value(tm.REG_READBACK) == 0
+    replies, effect = target.access_reset_after_take(tm.register_write(0x0A, 1))
+    assert replies == [[0, 0x80, 0x0A, tm.STATUS_ERROR]] and effect is None
+
+
 def test_ring_reset_in_scan_mode_keeps_the_configuration():
     target = tm.ConfigTarget()
     target.access(tm.register_write(tm.REG_THR_MIN, 1234))
@@ -234,6 +252,18 @@ def test_deadline_line_stands_between_request_and_response():
     kinds = [kind for kind, _, _ in run.ring]
     assert kinds == [1] * 3 + [10] + [3] * 8 + [2]
     assert first == 4 and run.ring[3][1] == tm.RESET_RESPONSE_DEADLINE
+
+
+def test_core_reset_line_stands_on_the_ring_edge_it_names():
+    run = gen_cases.Run("pulse", 1, ring_period=gen_cases.SLOW_RING_PS)
+    packet = tm.register_read(tm.REG_LANE_MASK)
+    replies = [tm.response(packet, tm.STATUS_DONE, 0xABC), tm.error_response(packet)]
+    run.reset_during_access(packet, replies, gen_cases.ACK_RING_EDGES, 1, 200000)
+    kinds = [kind for kind, _, _ in run.ring]
+    assert kinds == [1] * 3 + [10, 2, 12] + [3] * 8 + [13] * 8 + [2]
+    assert run.ring[4][1] == gen_cases.ACK_RING_EDGES - 1
+    assert run.ring[5][1:] == (200000, 1)
+    assert run.ring[-1][1] == gen_cases.RING_GAP + 10
 
 
 def test_scan_mode_case_resets_the_ring_only_in_scan_mode():
@@ -552,8 +582,8 @@ CASES = os.path.join(ROOT, "tests", "cases")
 RUNS = ["workload", "phase_other", "empty_masked", "config_change", "ring_access", "align",
         "reset_core", "reset_link", "reset_ring", "random_1", "random_2", "scan_mode",
         "crossing_wrap", "offset_edge", "offset_resets", "offset_capture", "flag_edge", "flag_alignment",
-        "flag_realign", "lut_edge", "realign_gap"]
-RING_KINDS = {1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 15}
+        "flag_realign", "lut_edge", "realign_gap", "short_reset", "reset_at_ack"]
+RING_KINDS = {1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 15}
 
 
 @pytest.mark.parametrize("run", RUNS)
@@ -591,7 +621,22 @@ def test_case_files_follow_the_vector_format(run):
     assert kinds[-1] == 15 and set(kinds) <= RING_KINDS
     for index, kind in enumerate(kinds):
         if kind == 10:
-            assert kinds[index - 1] == 1 and kinds[index + 1] == 3
+            after = index + 1
+            while kinds[after] in (2, 12):
+                after += 1
+            assert kinds[index - 1] == 1 and kinds[after] == 3
+        if kind == 12:
+            assert int(ring[index][1:9], 16) > 0 and int(ring[index][10:], 16) > 0
+        if kind == 13 and kinds[index - 1] == 3:
+            first = index
+            while kinds[first - 1] == 3:
+                first -= 1
+            last = index
+            while kinds[last] == 13:
+                last += 1
+            assert (last - index) % (index - first) == 0
+        if kind == 13:
+            assert kinds[index - 1] in (3, 13)
     if 11 in kinds:
         after = kinds[kinds.index(11):]
         assert after.count(11) == 1 and not {4, 8} & set(after)
