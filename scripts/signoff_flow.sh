@@ -1,6 +1,7 @@
 #!/bin/bash
-# Rebuilds release 2.0 from synthesis to GDS with its views, runs its whole sign-off and the project's own
-# checks on its database.
+# Rebuilds release 2.0 from synthesis to GDS with its views, and release 1.0 through placement as the frozen
+# start of its pins and outline, runs the whole sign-off of release 2.0 and the project's own checks on its
+# database.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -67,6 +68,10 @@ finish_signoff() {
     grep -q "^$name *pass " "$out/summary.txt" || failed+=("$name")
   fi
 }
+
+# RELEASE 1.0 THROUGH PLACEMENT
+# The frozen start of release 2.0's pins, pin order and outline, which releases 1.1 to 1.4 kept.
+build place
 
 # RELEASE 2.0
 # The views come before the sign-off run, which holds the committed ones equal to them.

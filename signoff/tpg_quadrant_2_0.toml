@@ -113,9 +113,9 @@ reason = "lockup latches where a scan chain passes from clk_ring or clk_link to 
 
 # Release 2.0 is built again in every layer, inside the block of release 1.4
 [frozen]
-start = "views/1.4/tpg_quadrant_frame.def"
+start = "build/flow/place/tpg_quadrant.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the chip's top is unchanged around the block, so pins, pin order and outline are those of release 1.4, whose final DEF the frame file is cut from; cells, places, wires and the clock tree are built again from synthesis in the second revision's new layers, and equivalence with the release 2.0 RTL covers the logic"
+reason = "the chip's top is unchanged around the block, so pins, pin order and outline are those of release 1.4, which releases 1.1 to 1.4 kept frozen from the placed design of release 1.0 that this start is; cells, places, wires and the clock tree are built again from synthesis in the second revision's new layers, and equivalence with the release 2.0 RTL covers the logic"
 
 # Targets of the rebuild
 [[goal]]
