@@ -1,4 +1,3 @@
-import math
 import os
 import random
 import sys
@@ -10,12 +9,13 @@ CORE_PS = 891
 FAST_RING_PS = 4158          # six ring cycles per crossing, so writes issued at one slot offset land alike
 SLOW_RING_PS = 20000
 EDGE_RING_PS = 3 * CORE_PS   # whole core cycles per ring cycle, so every write takes the same core edges
+HANDSHAKE_RING_PS = 22 * CORE_PS   # an even count, so every ring edge has the same core phase and link parity
 RING_LATENCY = 20            # ring cycles from the last request byte to the response, upper bound for planning
 RING_GAP = 3                 # idle ring cycles after every response
 HANDSHAKE_RESET = 2          # ring cycles from the last byte of a request to a core reset that meets its handshake
 SHORT_CORE_RESET = 4         # core cycles, the shortest reset the interface allows
-LONG_CORE_RESET_PS = 200000  # ten ring cycles of the slow ring
-ACK_RING_EDGES = tm.REQUEST_RING_EDGES + 1   # first ring edge after r that samples the acknowledge
+LONG_CORE_RESET = 225        # core cycles, about 200 ns
+RESET_MARGIN = 8             # stim cycles from the edge at which the core works again to the next hold
 MAX_REPEAT = 1 << 15
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -30,9 +30,53 @@ KIND_SYNC = 8
 KIND_CUT = 9
 KIND_DEADLINE = 10
 KIND_SCAN = 11
-KIND_CORE_RESET = 12
-KIND_OTHER_RESPONSE = 13
 KIND_END = 15
+
+# BENCH CLOCKS
+# The bench starts clk_core and clk_ring with every case, the ring clock this far off the core grid.
+BENCH_RING_LAG_PS = 137
+
+
+def require(condition, message):
+    if not condition:
+        raise ValueError(message)
+
+
+class RingEdges:
+    """Rising clk_core edges of the bench counted from a ring edge r, for a ring period of an even number
+    of core periods. Edge n is the nth core edge after r, and every ring edge sees the same numbers."""
+
+    def __init__(self, ring_period):
+        self.ratio, rest = divmod(ring_period, CORE_PS)
+        require(rest == 0 and self.ratio % 2 == 0,
+                f"ring period {ring_period} ps is not an even number of core periods")
+        self.ring_period = ring_period
+        core_first = CORE_PS - CORE_PS // 2
+        ring_first = ring_period - ring_period // 2 + BENCH_RING_LAG_PS
+        self.before = (ring_first - core_first) // CORE_PS
+        self.lead = core_first + (self.before + 1) * CORE_PS - ring_first
+
+    def time(self, edge):
+        return self.lead + (edge - 1) * CORE_PS
+
+    def last_before(self, ring_edges):
+        """The last core edge ahead of ring edge r + ring_edges."""
+        return (ring_edges * self.ring_period - self.lead) // CORE_PS + 1
+
+    def link_rises(self, edge):
+        return (self.before + edge) % 2 == 0
+
+    def release(self, hold_cycle, link_phase):
+        """Core edge that starts the cycle of a hold line freed by a sync line that runs at r. The bench
+        takes the sync at the first core edge after the script's drive time that suits the cycle's link
+        phase."""
+        sync = self.ring_period // 10
+        even = (hold_cycle + link_phase) % 2 == 0
+        edge = 1
+        while self.time(edge) + CORE_PS // 10 <= sync or self.link_rises(edge) != even:
+            require(self.time(edge) + CORE_PS // 10 != sync, "sync and stim drive at the same time")
+            edge += 1
+        return edge
 
 
 class Run:
@@ -166,21 +210,61 @@ class Run:
         self.transact(packet, reply, deadline=deadline)
         return reply, effect
 
-    def reset_during_access(self, packet, replies, ring_edge, core_edge, length):
-        """A request whose handshake meets a core reset of `length` ps, with any one of the replies
-        accepted. Counting core edges from ring edge r + ring_edge on, where r takes the last byte, the
-        pin falls just before edge number core_edge."""
+    def handshake_reset(self, packet, meets, fall, cycles, sram_idle=True):
+        """A request whose handshake meets a core reset of `cycles` core cycles. A sync line right after
+        the last byte frees the held stim stream at ring edge r, which takes that byte, and the pin falls
+        in the stim cycle that starts at core edge `fall` after r. `meets` names the step of the
+        handshake that the reset clears: the raised request, the performed access before the node has
+        sampled the acknowledge, or the acknowledge once sampled. Returns the edges and the reply."""
+        edges = RingEdges(self.ring_period)
+        raised = edges.last_before(tm.REQUEST_RING_EDGES)
+        earliest = raised + tm.WRITE_CORE_EDGES[0]
+        latest = raised + tm.WRITE_CORE_EDGES[1]
+        sampled = edges.last_before(tm.REQUEST_RING_EDGES + 1)
+        start = edges.release(self.hold_cycle, self.link_phase)
+        clear = fall + tm.CLEAR_EDGE
+        work = fall + cycles + tm.WORK_EDGE
+        require(cycles >= SHORT_CORE_RESET and fall > start, f"{self.name}: core reset out of the stim stream")
+
+        # The core's reset runs from the clear edge to the edge before it works again.
+        if meets == "request":
+            require(raised < clear < earliest and work <= sampled,
+                    f"{self.name}: reset clears at edge {clear} and works from {work}, not after {raised} "
+                    f"and before {earliest} with the reset ahead of {sampled}")
+            reply, _ = self.target.access(packet, core_in_reset=True)
+        elif meets == "response":
+            require(latest < clear and work <= sampled,
+                    f"{self.name}: reset clears at edge {clear} and works from {work}, not after {latest} "
+                    f"with the reset ahead of {sampled}")
+            reply, _ = self.target.access_reset_after_take(packet, sram_idle)
+        elif meets == "acknowledge":
+            require(latest + 1 <= sampled < fall and clear <= edges.last_before(tm.REQUEST_RING_EDGES + 2),
+                    f"{self.name}: reset falls at edge {fall} and clears at {clear}, not between ring edges "
+                    f"r + 3 and r + 4")
+            require(not sram_idle or latest + 1 + tm.SRAM_GRANT_EDGES < clear,
+                    f"{self.name}: SRAM access not performed before the reset")
+            reply, _ = self.target.access_reset_after_take(packet, sram_idle)
+        else:
+            raise ValueError(f"unknown handshake step {meets}")
+
+        # The stim stream holds again before the next request can reach the node.
+        hold = self.hold_cycle
+        self.core_reset(hold + fall - start, cycles)
+        self.idle(hold + work - start + RESET_MARGIN - len(self.pins))
+        self.hold()
+        gap = RING_GAP + max(0, -(-(work + RESET_MARGIN) // edges.ratio) - len(reply))
+
         for byte in packet:
             self.ring_line(KIND_BYTE, 0, byte)
+        self.ring_line(KIND_SYNC)
         self.ring_line(KIND_DEADLINE, tm.RESPONSE_DEADLINE)
-        self.ring_line(KIND_IDLE, ring_edge - 1)
-        self.ring_line(KIND_CORE_RESET, length, core_edge)
-        for index, reply in enumerate(replies):
-            for byte in reply:
-                self.ring_line(KIND_OTHER_RESPONSE if index else KIND_RESPONSE, 0, byte)
-        # the next request must not reach the node before the core works again
-        self.ring_idle(RING_GAP + math.ceil(length / self.ring_period))
-        self.ring_time += (len(packet) + RING_LATENCY + len(replies[0])) * self.ratio
+        for byte in reply:
+            self.ring_line(KIND_RESPONSE, 0, byte)
+        self.ring_line(KIND_IDLE, gap)
+        self.ring_time = hold + 1 + (RING_LATENCY + len(reply) + gap) * self.ratio
+        return {"start": start, "raised": raised, "completion": (earliest, latest), "sampled": sampled,
+                "fall": fall, "clear": clear, "rise": fall + cycles, "work": work,
+                "next_ring": edges.last_before(tm.REQUEST_RING_EDGES + 2)}, reply
 
     def forward(self, packet):
         out = tm.forwarded(packet)
@@ -237,13 +321,13 @@ class Run:
 
     # CONFIGURATION
 
-    def setup_write(self, address, value):
+    def setup_write(self, address, value, deadline=None):
         """Register write while the stim holds, complete before the next stim cycle."""
-        self.access(tm.register_write(address, value))
+        self.access(tm.register_write(address, value), deadline=deadline)
         self.events.append(tm.Event(self.hold_cycle + 1, "register", (address, value)))
 
-    def setup_sram(self, packet):
-        reply, effect = self.access(packet)
+    def setup_sram(self, packet, deadline=None):
+        reply, effect = self.access(packet, deadline=deadline)
         if reply[3] != tm.STATUS_PENDING:
             raise ValueError(f"{self.name}: setup access refused")
         self.target.perform()
@@ -255,8 +339,8 @@ class Run:
         if code not in self.codes[lane]:
             self.codes[lane].append(code)
 
-    def setup_map(self, address, word):
-        self.setup_sram(tm.map_write(address, word))
+    def setup_map(self, address, word, deadline=None):
+        self.setup_sram(tm.map_write(address, word), deadline)
 
     def offset_write(self, value, setup=False, deadline=None):
         """CROSSING_OFFSET write; in setup it lands before the next stim cycle if accepted."""
@@ -265,11 +349,12 @@ class Run:
             self.events.append(tm.Event(self.hold_cycle + 1, "register", effect[1:]))
         return reply[3]
 
-    def readback(self, words):
+    def readback(self, words, deadline=None):
         for k in range(words):
             address = tm.REG_READBACK + k
             packet = tm.register_read(address)
-            self.transact(packet, tm.response(packet, tm.STATUS_DONE, self.target.register_value(address)))
+            self.transact(packet, tm.response(packet, tm.STATUS_DONE, self.target.register_value(address)),
+                          deadline=deadline)
 
     def read_register(self, address, deadline=None):
         packet = tm.register_read(address)
@@ -830,32 +915,41 @@ def case_reset_core():
 
 
 # CORE RESET IN THE RING HANDSHAKE
-# Both cases run on the slow ring with no traffic, so link_data stays zero and the core resets of the ring
-# script leave the expected stream alone. The bench places each reset against the core clock.
+# Both cases run without traffic, so link_data stays zero whatever the core resets do. The ring period is
+# a whole number of core periods, and each reset is placed in the stim stream against the core edge at
+# which a sync line right after the request frees the held stream.
+
+def report_handshake(run, access, edges):
+    print(f"{run.name}: {access}: core edges after r: request raised after {edges['raised']}, completion "
+          f"{edges['completion'][0]} or {edges['completion'][1]}, acknowledge sampled after {edges['sampled']}, "
+          f"r + 4 after {edges['next_ring']}; stim freed at {edges['start']}, pin low {edges['fall']} to "
+          f"{edges['rise']}, core cleared at {edges['clear']}, works from {edges['work']}")
+
 
 def case_short_reset():
-    run = Run("short_reset", 2323, ring_period=SLOW_RING_PS)
+    run = Run("short_reset", 2323, ring_period=HANDSHAKE_RING_PS)
+    edges = RingEdges(run.ring_period)
+    raised = edges.last_before(tm.REQUEST_RING_EDGES)
     run.start()
     run.hold()
     run.ring_idle(16)
-    run.setup_write(tm.REG_LANE_MASK, 0x5A5)
-    length = SHORT_CORE_RESET * CORE_PS
+    run.setup_write(tm.REG_LANE_MASK, 0x5A5, deadline=tm.RESPONSE_DEADLINE)
     packet = tm.register_write(tm.REG_LANE_MASK, 0xABC)
 
-    # The pin falls just before the first core edge after the ring node raises its request, so the core
-    # is cleared ahead of the edge that would complete the write, and the reset is over long before the
-    # next ring edge.
-    assert tm.CLEAR_EDGE < tm.WRITE_CORE_EDGES[0]
-    reply, _ = run.target.access(packet, core_in_reset=True)
-    run.reset_during_access(packet, [reply], tm.REQUEST_RING_EDGES, 1, length)
+    # cleared two edges ahead of the earliest completion
+    fall = raised + tm.WRITE_CORE_EDGES[0] - 2 - tm.CLEAR_EDGE
+    placed, reply = run.handshake_reset(packet, "request", fall, SHORT_CORE_RESET)
+    assert reply[3] == tm.STATUS_ERROR
+    report_handshake(run, "write refused", placed)
     run.read_register(tm.REG_LANE_MASK, deadline=tm.RESPONSE_DEADLINE)
 
-    # Here it falls after the last edge that may complete the write and clears the core before the ring
-    # node can sample the acknowledge.
-    assert tm.WRITE_CORE_EDGES[1] + 1 + tm.CLEAR_EDGE < run.ratio
-    replies, effect = run.target.access_reset_after_take(packet)
-    run.reset_during_access(packet, replies, tm.REQUEST_RING_EDGES, tm.WRITE_CORE_EDGES[1] + 1, length)
-    run.events.append(tm.Event(run.hold_cycle + 1, "register", effect[1:]))
+    # pin falls in the cycle that the latest completion edge starts
+    fall = raised + tm.WRITE_CORE_EDGES[1]
+    hold = run.hold_cycle
+    placed, reply = run.handshake_reset(packet, "response", fall, SHORT_CORE_RESET)
+    assert reply[3] == tm.STATUS_DONE
+    run.events.append(tm.Event(hold + fall - placed["start"] + 1, "register", (tm.REG_LANE_MASK, 0xABC)))
+    report_handshake(run, "write performed", placed)
     run.read_register(tm.REG_LANE_MASK, deadline=tm.RESPONSE_DEADLINE)
     run.sync()
     run.idle(40)
@@ -863,23 +957,30 @@ def case_short_reset():
 
 
 def case_reset_at_ack():
-    run = Run("reset_at_ack", 2424, ring_period=SLOW_RING_PS)
+    run = Run("reset_at_ack", 2424, ring_period=HANDSHAKE_RING_PS)
+    edges = RingEdges(run.ring_period)
     rng = run.rng
     run.start()
     run.hold()
     run.ring_idle(16)
-    run.setup_write(tm.REG_LANE_MASK, 0xABC)
-    run.setup_map(5, map_word(rng))
+    run.setup_write(tm.REG_LANE_MASK, 0xABC, deadline=tm.RESPONSE_DEADLINE)
+    run.setup_map(5, map_word(rng), deadline=tm.RESPONSE_DEADLINE)
 
-    # The core acknowledges within five core edges of ring edge r + 2, so the next ring edge is the
-    # first to sample the acknowledge, and the pin falls just before the first core edge after it.
-    assert tm.WRITE_CORE_EDGES[1] < run.ratio
-    for packet in (tm.register_read(tm.REG_LANE_MASK), tm.lut_write(0, 0x5A, lut_word(rng, 3000)),
-                   tm.map_read(5)):
-        replies, _ = run.target.access_reset_after_take(packet)
-        run.reset_during_access(packet, replies, ACK_RING_EDGES, 1, LONG_CORE_RESET_PS)
+    # pin falls at the first core edge after ring edge r + 3
+    fall = edges.last_before(tm.REQUEST_RING_EDGES + 1) + 1
+    lut = tm.lut_write(0, 0x5A, lut_word(rng, 3000))
+    for name, packet in (("register read", tm.register_read(tm.REG_LANE_MASK)), ("LUT write", lut),
+                         ("map read", tm.map_read(5))):
+        placed, _ = run.handshake_reset(packet, "acknowledge", fall, LONG_CORE_RESET)
+        report_handshake(run, name, placed)
     run.read_register(tm.REG_LANE_MASK, deadline=tm.RESPONSE_DEADLINE)
     run.read_register(tm.REG_READBACK, deadline=tm.RESPONSE_DEADLINE)
+
+    # the LUT write was performed before its reset
+    reply, _ = run.access(tm.lut_read(0, 0x5A), deadline=tm.RESPONSE_DEADLINE)
+    assert reply[3] == tm.STATUS_PENDING
+    run.target.perform()
+    run.readback(2, deadline=tm.RESPONSE_DEADLINE)
     run.sync()
     run.idle(40)
     return run

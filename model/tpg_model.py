@@ -86,6 +86,7 @@ REALIGN_KEEPS_STARTED = True      # a realign write completes the frames of cros
 WRONG_SLOT_EMPTIES_NEXT = False   # a wrong-slot marker only sets the sticky error
 CLEAR_KEEPS_SAME_CROSSING = False  # a CONTROL[2] write clears every error set by its completion edge
 REALIGN_CYCLE_IGNORED = True      # a marker in the cycle that a realign write's edge starts is not judged
+RESET_AFTER_PERFORM_KEEPS_RESPONSE = True   # an access performed before a core reset clears the core keeps its response
 
 
 class AmbiguousTiming(Exception):
@@ -460,19 +461,17 @@ class ConfigTarget:
         self.readback = [0] * 8
         self.pending = None
 
-    def access_reset_after_take(self, packet):
-        """A core reset that falls after the core has taken the request and before the ring node has
-        taken its response: (accepted responses, effect). The access stands, and the response is its
-        own or the error status. The reset drops a pending SRAM access, so a word that it writes is
-        unknown from then on."""
+    def access_reset_after_take(self, packet, sram_idle=True):
+        """A core reset that clears the core after it has performed the access and before the ring node
+        has taken the response: (response, effect). The access stands. A taken SRAM access is carried
+        out first when its SRAM is idle, and otherwise the reset drops it with nothing written."""
         reply, effect = self.access(packet)
-        replies = [reply] if reply[3] == STATUS_ERROR else [reply, error_response(packet)]
-        if effect is not None and effect[0] == "lut":
-            self.lut[effect[1]].pop(effect[2], None)
-        elif effect is not None and effect[0] == "map":
-            self.map.pop(effect[1], None)
+        if sram_idle and effect is not None and effect[0] != "register":
+            self.perform()
         self.core_reset()
-        return replies, effect
+        if not RESET_AFTER_PERFORM_KEEPS_RESPONSE:
+            reply = error_response(packet)
+        return reply, effect
 
     def perform(self):
         """Carry out the pending SRAM access."""

@@ -22,7 +22,6 @@ module tpg_quadrant_tb;
   localparam int STOP_AFTER_FAILURE = 256;
   localparam longint TIME_LIMIT = 64'd50_000_000_000;
   localparam int CASE_GAP = 10000;
-  localparam int CORE_RESET_LEAD = 100;
   localparam int FRAME_WORDS = 14;
   localparam int TOWERS_PER_FRAME = 84;
   localparam int TOWERS_MIN = 84;
@@ -40,8 +39,6 @@ module tpg_quadrant_tb;
   localparam int KIND_CUT = 9;
   localparam int KIND_DEADLINE = 10;
   localparam int KIND_SCAN = 11;
-  localparam int KIND_CORE_RESET = 12;
-  localparam int KIND_OTHER_RESPONSE = 13;
   localparam int KIND_END = 15;
 
   // PINS
@@ -128,14 +125,6 @@ module tpg_quadrant_tb;
 
   assign script_clk = scan_mode ? clk_scan : clk_ring;
 
-  // The core reset pin is low while the stim stream or a core reset line of the ring script pulls it low.
-  logic  stim_core_n;
-  logic  pulse_core_n;
-  time   ring_rise;
-  time   core_rise;
-
-  assign rst_core_n = stim_core_n & pulse_core_n;
-
   // STATE
   longint       core_edges;
   int           ring_cycle;
@@ -180,15 +169,11 @@ module tpg_quadrant_tb;
   bit           cut_skip;
   bit           response_active;
   int           response_length;
-  int           response_others;    // further whole responses that are also accepted
   int           response_scan;
   int           response_start;
   int           response_deadline;
   bit           scan_request;
   int           scan_reset;
-  bit           pulse_request;
-  time          pulse_fall;
-  int           pulse_length;
   logic [8:0]   in_history [0:HISTORY-1];
   logic [8:0]   out_history [0:HISTORY-1];
 
@@ -365,8 +350,7 @@ module tpg_quadrant_tb;
     clk_link = 0;
     clk_ring = 0;
     clk_scan = 0;
-    stim_core_n = 0;
-    pulse_core_n = 1;
+    rst_core_n = 0;
     rst_link_n = 0;
     rst_ring_n = 0;
     lane_data = '0;
@@ -383,11 +367,8 @@ module tpg_quadrant_tb;
     setup_done = 0;
     case_over = 0;
     finishing = 0;
-    pulse_request = 0;
     case_start = $time;
     ring_fall = $time;
-    ring_rise = $time;
-    core_rise = $time;
     scan_fall = $time;
     if (!load_case())
       return;
@@ -413,7 +394,6 @@ module tpg_quadrant_tb;
       stim_stream();
       ring_script();
       ring_monitor();
-      core_pulse();
       watchdog();
     join_none
     wait (case_over);
@@ -468,7 +448,6 @@ module tpg_quadrant_tb;
       #(core_period - core_high);
       clk_core = 1;
       clk_link = ~clk_link;
-      core_rise = $time;
       core_edges++;
       #(core_high);
       clk_core = 0;
@@ -480,7 +459,6 @@ module tpg_quadrant_tb;
     #(ring_period - ring_high + 137);
     forever begin
       clk_ring = 1;
-      ring_rise = $time;
       #(ring_high);
       clk_ring = 0;
       ring_fall = $time;
@@ -570,7 +548,7 @@ module tpg_quadrant_tb;
 
   // STIM STREAM
   task automatic apply_line(input logic [223:0] line);
-    stim_core_n = line[207];
+    rst_core_n = line[207];
     rst_link_n = line[206];
     lane_mark = line[203:192];
     lane_data = line[191:0];
@@ -709,24 +687,10 @@ module tpg_quadrant_tb;
     return count;
   endfunction
 
-  function automatic bit response_matches(input int first, input int start);
-    logic [47:0] entry;
-    logic [8:0]  seen;
-    for (int i = 0; i < response_length; i++) begin
-      entry = ring[first + i];
-      seen = out_history[(start + i) % HISTORY];
-      if (seen[8] !== 1'b1 || !entry[12] && seen[7:0] !== entry[7:0])
-        return 0;
-    end
-    return 1;
-  endfunction
-
   // Compares a response group once its bytes and the cycle after them are sampled.
   function automatic bit check_response();
     int   last;
     int   start;
-    bit   matched;
-    string bytes_seen;
     logic [47:0] entry;
     logic [8:0]  seen;
 
@@ -758,33 +722,17 @@ module tpg_quadrant_tb;
     last = start + response_length;
     if (ring_sampled <= last)
       return 0;
-
-    if (response_others == 0) begin
-      for (int i = 0; i < response_length; i++) begin
-        entry = ring[ring_line + i];
-        seen = out_history[(start + i) % HISTORY];
-        if (seen[8] !== 1'b1)
-          fail($sformatf("response of ring line %0d ends after %0d bytes, %0d expected",
-                         ring_line, i, response_length));
-        else if (!entry[12] && seen[7:0] !== entry[7:0])
-          fail($sformatf("response byte %0d of ring line %0d is %h, %h expected",
-                         i, ring_line + i, seen[7:0], entry[7:0]));
-        if (seen[8] !== 1'b1)
-          break;
-      end
-    end else begin
-      // any one of the accepted forms
-      matched = 0;
-      for (int k = 0; k <= response_others; k++)
-        if (response_matches(ring_line + k * response_length, start))
-          matched = 1;
-      if (!matched) begin
-        bytes_seen = "";
-        for (int i = 0; i < response_length; i++)
-          bytes_seen = {bytes_seen, $sformatf(" %h", out_history[(start + i) % HISTORY][7:0])};
-        fail($sformatf("response of ring line %0d is%s, which matches none of its %0d accepted forms",
-                       ring_line, bytes_seen, response_others + 1));
-      end
+    for (int i = 0; i < response_length; i++) begin
+      entry = ring[ring_line + i];
+      seen = out_history[(start + i) % HISTORY];
+      if (seen[8] !== 1'b1)
+        fail($sformatf("response of ring line %0d ends after %0d bytes, %0d expected",
+                       ring_line, i, response_length));
+      else if (!entry[12] && seen[7:0] !== entry[7:0])
+        fail($sformatf("response byte %0d of ring line %0d is %h, %h expected",
+                       i, ring_line + i, seen[7:0], entry[7:0]));
+      if (seen[8] !== 1'b1)
+        break;
     end
     if (out_history[last % HISTORY][8] !== 1'b0)
       fail($sformatf("response of ring line %0d longer than %0d bytes", ring_line, response_length));
@@ -829,8 +777,6 @@ module tpg_quadrant_tb;
     int          kind;
     int          argument;
     int          count;
-    time         next_edge;
-    time         core_edge;
 
     ring_in_valid = 0;
     ring_in_data = '0;
@@ -904,11 +850,6 @@ module tpg_quadrant_tb;
           if (!response_active) begin
             response_active = 1;
             response_length = group_length(ring_line, KIND_RESPONSE);
-            count = group_length(ring_line + response_length, KIND_OTHER_RESPONSE);
-            response_others = count / response_length;
-            if (count % response_length != 0)
-              fail($sformatf("ring line %0d: %0d other-response lines for a %0d-byte response",
-                             ring_line, count, response_length));
             // A response that waited behind forwarded bytes is sought after them.
             response_scan = packet_last() + 1;
             if (response_scan < forward_end)
@@ -919,29 +860,7 @@ module tpg_quadrant_tb;
             return;
           response_active = 0;
           response_deadline = 0;
-          ring_line += response_length * (1 + response_others);
-        end
-
-        // The pulse is placed against the core clock, so that it precedes a known core edge whatever
-        // the phase of clk_ring.
-        KIND_CORE_RESET: begin
-          if (scan_mode || argument < 1 || entry[7:0] == 0 || pulse_request || !pulse_core_n) begin
-            fail($sformatf("ring line %0d: core reset line not allowed here", ring_line));
-            ring_done = 1;
-            return;
-          end
-          next_edge = ring_rise + ring_period;
-          core_edge = core_rise + ((next_edge - core_rise + core_period - 1) / core_period) * core_period;
-          pulse_fall = core_edge + (int'(entry[7:0]) - 1) * core_period - CORE_RESET_LEAD;
-          pulse_length = argument;
-          pulse_request = 1;
-          ring_line++;
-        end
-
-        KIND_OTHER_RESPONSE: begin
-          fail($sformatf("ring line %0d: other-response line without a response before it", ring_line));
-          ring_done = 1;
-          return;
+          ring_line += response_length;
         end
 
         KIND_DEADLINE: begin
@@ -1037,7 +956,6 @@ module tpg_quadrant_tb;
     cut_active = 0;
     cut_skip = 0;
     response_active = 0;
-    response_others = 0;
     response_deadline = 0;
     scan_request = 0;
     scan_reset = 0;
@@ -1050,18 +968,6 @@ module tpg_quadrant_tb;
         repeat (4) @(posedge script_clk);
         end_case();
       end
-    end
-  endtask
-
-  // CORE RESET PULSE
-  task automatic core_pulse();
-    forever begin
-      wait (pulse_request);
-      #(pulse_fall - $time);
-      pulse_core_n = 0;
-      pulse_request = 0;
-      #(pulse_length);
-      pulse_core_n = 1;
     end
   endtask
 

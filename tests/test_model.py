@@ -217,22 +217,38 @@ def test_config_target_statuses():
     assert target.register_value(tm.REG_READBACK) == 0xAB
 
 
-def test_core_reset_after_the_take_accepts_the_own_response_or_error():
+def test_core_reset_after_the_take_keeps_the_access_and_its_response():
     target = tm.ConfigTarget()
     target.access(tm.register_write(tm.REG_LANE_MASK, 0xABC))
-    replies, _ = target.access_reset_after_take(tm.register_read(tm.REG_LANE_MASK))
-    assert replies == [[0, 0x90, 2, tm.STATUS_DONE, 0, 0, 0x0A, 0xBC], [0, 0x90, 2, tm.STATUS_ERROR, 0, 0, 0, 0]]
-    target.access(tm.lut_write(0, 9, 0x55))
-    target.perform()
-    replies, _ = target.access_reset_after_take(tm.lut_write(0, 9, 0x66))
-    assert [reply[3] for reply in replies] == [tm.STATUS_PENDING, tm.STATUS_ERROR]
-    assert 9 not in target.lut[0] and target.pending is None
+    reply, _ = target.access_reset_after_take(tm.register_read(tm.REG_LANE_MASK))
+    assert reply == [0, 0x90, 2, tm.STATUS_DONE, 0, 0, 0x0A, 0xBC]
+    reply, _ = target.access_reset_after_take(tm.lut_write(0, 9, 0x66))
+    assert reply[3] == tm.STATUS_PENDING and target.lut[0][9] == 0x66 and target.pending is None
     target.access(tm.map_write(5, 0x77))
-    replies, _ = target.access_reset_after_take(tm.map_read(5))
-    assert [reply[3] for reply in replies] == [tm.STATUS_BUSY, tm.STATUS_ERROR]
-    assert target.pending is None and target.register_value(tm.REG_READBACK) == 0
-    replies, effect = target.access_reset_after_take(tm.register_write(0x0A, 1))
-    assert replies == [[0, 0x80, 0x0A, tm.STATUS_ERROR]] and effect is None
+    target.perform()
+    reply, _ = target.access_reset_after_take(tm.map_read(5))
+    assert reply[3] == tm.STATUS_PENDING and target.register_value(tm.REG_READBACK) == 0
+    reply, effect = target.access_reset_after_take(tm.register_write(0x0A, 1))
+    assert reply == [0, 0x80, 0x0A, tm.STATUS_ERROR] and effect is None
+
+
+def test_core_reset_drops_an_sram_access_still_pending():
+    target = tm.ConfigTarget()
+    reply, _ = target.access_reset_after_take(tm.lut_write(1, 3, 0x99), sram_idle=False)
+    assert reply[3] == tm.STATUS_PENDING and 3 not in target.lut[1] and target.pending is None
+    target.access(tm.map_write(6, 0x88))
+    reply, _ = target.access_reset_after_take(tm.lut_write(1, 3, 0x99))
+    assert reply[3] == tm.STATUS_BUSY and 6 not in target.map and 3 not in target.lut[1]
+
+
+def test_core_reset_after_the_take_with_the_error_reading(monkeypatch):
+    monkeypatch.setattr(tm, "RESET_AFTER_PERFORM_KEEPS_RESPONSE", False)
+    target = tm.ConfigTarget()
+    target.access(tm.register_write(tm.REG_LANE_MASK, 0xABC))
+    reply, _ = target.access_reset_after_take(tm.register_read(tm.REG_LANE_MASK))
+    assert reply == [0, 0x90, 2, tm.STATUS_ERROR, 0, 0, 0, 0]
+    reply, _ = target.access_reset_after_take(tm.register_write(tm.REG_LANE_MASK, 0x123))
+    assert reply[3] == tm.STATUS_ERROR and target.register_value(tm.REG_LANE_MASK) == 0x123
 
 
 def test_ring_reset_in_scan_mode_keeps_the_configuration():
@@ -254,16 +270,49 @@ def test_deadline_line_stands_between_request_and_response():
     assert first == 4 and run.ring[3][1] == tm.RESET_RESPONSE_DEADLINE
 
 
-def test_core_reset_line_stands_on_the_ring_edge_it_names():
-    run = gen_cases.Run("pulse", 1, ring_period=gen_cases.SLOW_RING_PS)
-    packet = tm.register_read(tm.REG_LANE_MASK)
-    replies = [tm.response(packet, tm.STATUS_DONE, 0xABC), tm.error_response(packet)]
-    run.reset_during_access(packet, replies, gen_cases.ACK_RING_EDGES, 1, 200000)
+def test_ring_edges_follow_the_bench_clocks():
+    edges = gen_cases.RingEdges(gen_cases.HANDSHAKE_RING_PS)
+    assert edges.time(1) == 309 and edges.ratio == 22
+    assert [edges.last_before(ring) for ring in (2, 3, 4)] == [44, 66, 88]
+    assert edges.release(24, 0) == 4 and edges.release(25, 0) == 3 and edges.release(24, 1) == 3
+    for period in (gen_cases.SLOW_RING_PS, 21 * gen_cases.CORE_PS):
+        with pytest.raises(ValueError):
+            gen_cases.RingEdges(period)
+
+
+def handshake_run():
+    run = gen_cases.Run("handshake", 1, ring_period=gen_cases.HANDSHAKE_RING_PS)
+    run.start()
+    run.hold()
+    return run
+
+
+def test_handshake_reset_frees_the_stim_at_the_last_byte():
+    run = handshake_run()
+    packet = tm.register_write(tm.REG_LANE_MASK, 0xABC)
+    placed, reply = run.handshake_reset(packet, "request", 43, gen_cases.SHORT_CORE_RESET)
     kinds = [kind for kind, _, _ in run.ring]
-    assert kinds == [1] * 3 + [10, 2, 12] + [3] * 8 + [13] * 8 + [2]
-    assert run.ring[4][1] == gen_cases.ACK_RING_EDGES - 1
-    assert run.ring[5][1:] == (200000, 1)
-    assert run.ring[-1][1] == gen_cases.RING_GAP + 10
+    assert kinds == [1] * 7 + [8, 10] + [3] * 4 + [2]
+    assert reply[3] == tm.STATUS_ERROR and run.ring[8][1] == tm.RESPONSE_DEADLINE
+    assert placed["start"] == 4 and placed["clear"] == 46 and placed["work"] == 52
+    low = [cycle for cycle, pins in enumerate(run.pins) if cycle > 8 and not pins.core_n]
+    assert low == [24 + 43 - 4 + k for k in range(4)]
+    assert run.hold_cycle == 24 + 52 - 4 + gen_cases.RESET_MARGIN
+
+
+@pytest.mark.parametrize("meets, fall, cycles", [
+    ("request", 41, 4),          # cleared ahead of r + 2
+    ("request", 45, 4),          # cleared at the earliest completion
+    ("request", 43, 20),         # still in reset at r + 3
+    ("response", 46, 4),         # cleared at the latest completion
+    ("response", 60, 4),         # still in reset at r + 3
+    ("acknowledge", 66, 225),    # falls ahead of r + 3
+    ("acknowledge", 86, 225),    # cleared after r + 4
+])
+def test_handshake_reset_refuses_a_misplaced_reset(meets, fall, cycles):
+    run = handshake_run()
+    with pytest.raises(ValueError):
+        run.handshake_reset(tm.register_write(tm.REG_LANE_MASK, 1), meets, fall, cycles)
 
 
 def test_scan_mode_case_resets_the_ring_only_in_scan_mode():
@@ -583,7 +632,7 @@ RUNS = ["workload", "phase_other", "empty_masked", "config_change", "ring_access
         "reset_core", "reset_link", "reset_ring", "random_1", "random_2", "scan_mode",
         "crossing_wrap", "offset_edge", "offset_resets", "offset_capture", "flag_edge", "flag_alignment",
         "flag_realign", "lut_edge", "realign_gap", "short_reset", "reset_at_ack"]
-RING_KINDS = {1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 15}
+RING_KINDS = {1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 15}
 
 
 @pytest.mark.parametrize("run", RUNS)
@@ -621,22 +670,8 @@ def test_case_files_follow_the_vector_format(run):
     assert kinds[-1] == 15 and set(kinds) <= RING_KINDS
     for index, kind in enumerate(kinds):
         if kind == 10:
-            after = index + 1
-            while kinds[after] in (2, 12):
-                after += 1
-            assert kinds[index - 1] == 1 and kinds[after] == 3
-        if kind == 12:
-            assert int(ring[index][1:9], 16) > 0 and int(ring[index][10:], 16) > 0
-        if kind == 13 and kinds[index - 1] == 3:
-            first = index
-            while kinds[first - 1] == 3:
-                first -= 1
-            last = index
-            while kinds[last] == 13:
-                last += 1
-            assert (last - index) % (index - first) == 0
-        if kind == 13:
-            assert kinds[index - 1] in (3, 13)
+            before = index - 2 if kinds[index - 1] == 8 else index - 1
+            assert kinds[before] == 1 and kinds[index + 1] == 3
     if 11 in kinds:
         after = kinds[kinds.index(11):]
         assert after.count(11) == 1 and not {4, 8} & set(after)
