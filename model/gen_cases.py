@@ -214,8 +214,9 @@ class Run:
         """A request whose handshake meets a core reset of `cycles` core cycles. A sync line right after
         the last byte frees the held stim stream at ring edge r, which takes that byte, and the pin falls
         in the stim cycle that starts at core edge `fall` after r. `meets` names the step of the
-        handshake that the reset clears: the raised request, the performed access before the node has
-        sampled the acknowledge, or the acknowledge once sampled. Returns the edges and the reply."""
+        handshake that the reset clears: the raised request, the earliest completion edge itself, the
+        performed access before the node has sampled the acknowledge, or the acknowledge once sampled.
+        Returns the edges and the reply."""
         edges = RingEdges(self.ring_period)
         raised = edges.last_before(tm.REQUEST_RING_EDGES)
         earliest = raised + tm.WRITE_CORE_EDGES[0]
@@ -231,6 +232,11 @@ class Run:
             require(raised < clear < earliest and work <= sampled,
                     f"{self.name}: reset clears at edge {clear} and works from {work}, not after {raised} "
                     f"and before {earliest} with the reset ahead of {sampled}")
+            reply, _ = self.target.access(packet, core_in_reset=True)
+        elif meets == "completion":
+            require(raised < clear == earliest and work <= sampled,
+                    f"{self.name}: reset clears at edge {clear} and works from {work}, not at {earliest} "
+                    f"with the reset ahead of {sampled}")
             reply, _ = self.target.access(packet, core_in_reset=True)
         elif meets == "response":
             require(latest < clear and work <= sampled,
@@ -941,6 +947,13 @@ def case_short_reset():
     placed, reply = run.handshake_reset(packet, "request", fall, SHORT_CORE_RESET)
     assert reply[3] == tm.STATUS_ERROR
     report_handshake(run, "write refused", placed)
+    run.read_register(tm.REG_LANE_MASK, deadline=tm.RESPONSE_DEADLINE)
+
+    # cleared at the earliest completion edge, which the write then misses
+    fall = raised + tm.WRITE_CORE_EDGES[0] - tm.CLEAR_EDGE
+    placed, reply = run.handshake_reset(packet, "completion", fall, SHORT_CORE_RESET)
+    assert reply[3] == tm.STATUS_ERROR
+    report_handshake(run, "write refused at its completion edge", placed)
     run.read_register(tm.REG_LANE_MASK, deadline=tm.RESPONSE_DEADLINE)
 
     # pin falls in the cycle that the latest completion edge starts
