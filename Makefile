@@ -163,7 +163,7 @@ early: place
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/place/tpg_quadrant.def --out $(SIGNOFF_OUT)/early
 
 # Layout picture of release 2.0, routed and filled, with its spare groups marked.
-PICTURE_2_0 ?= runs/r19_layout_2_0.png
+PICTURE_2_0 ?= runs/r23_layout_2_0.png
 .PHONY: picture-2.0
 picture-2.0: final-2.0 spare-list-2.0
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_2_0)/final/tpg_quadrant.def PICTURE_PNG=$(BUILD_2_0)/final/layout.png \

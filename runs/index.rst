@@ -251,3 +251,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 7,676
      - ``r22_release_check.rst``
+   * - r23
+     - 3e44fd2
+     - release 2.0 laid out again after the mends of the ring handshake across a core reset and of the framer's end of frame: three new cases fail on the earlier RTL and pass, CI proves the placed netlist equal to the RTL, every own check passed, SIGNOFF PASS with the record written
+     - 54,388
+     - +108.9
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 7,624
+     - ``r23_handshake_relayout.rst``

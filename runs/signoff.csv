@@ -61,19 +61,19 @@ tpg_quadrant_1_4,timed_endpoints,49914
 tpg_quadrant_1_4,wire_length_um,453086
 tpg_quadrant_2_0,bench_latency_cycles,15
 tpg_quadrant_2_0,bench_towers_per_crossing,84
-tpg_quadrant_2_0,cell_area_um2,7676.43
+tpg_quadrant_2_0,cell_area_um2,7623.85
 tpg_quadrant_2_0,core_area_um2,30423.4
 tpg_quadrant_2_0,die_area_um2,32041.5
 tpg_quadrant_2_0,excepted_endpoints,1691
 tpg_quadrant_2_0,exceptions,17
-tpg_quadrant_2_0,hold_slack_ns,0.008367
+tpg_quadrant_2_0,hold_slack_ns,0.011432
 tpg_quadrant_2_0,max_delays_ns,0.891
 tpg_quadrant_2_0,period_ns,0.891
-tpg_quadrant_2_0,power_mw,39.8008
-tpg_quadrant_2_0,setup_slack_ns,0.112727
-tpg_quadrant_2_0,synth_cells,38496
+tpg_quadrant_2_0,power_mw,39.5682
+tpg_quadrant_2_0,setup_slack_ns,0.108921
+tpg_quadrant_2_0,synth_cells,38587
 tpg_quadrant_2_0,timed_endpoints,50140
-tpg_quadrant_2_0,wire_length_um,442229
+tpg_quadrant_2_0,wire_length_um,459899
 tpg_quadrant_eco,bench_latency_cycles,15
 tpg_quadrant_eco,bench_towers_per_crossing,84
 tpg_quadrant_eco,cell_area_um2,6945.33
