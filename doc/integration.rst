@@ -12,8 +12,8 @@ fresh clone at commit 8945483, from synthesis to GDS, and then ran the whole sig
 project's own checks on the final database, ``make views`` and ``make views-check`` included. Every
 step passed, and the sign-off verdict was SIGNOFF PASS.
 
-The chip's first revision takes release 1.4, and its second revision takes release 2.0 (commit
-726eac3, release run r20), which the last section describes. Release 1.1 is the final database of release 1.0 with 63 delay cells added
+The chip's first revision takes release 1.4, and its second revision takes release 2.0 in the layout
+of run r23, which the last section describes. Release 1.1 is the final database of release 1.0 with 63 delay cells added
 ahead of lane input registers for hold in mode capture (``make capture-eco``). Release 1.2 is the
 release 1.1 database with a functional ECO that makes the header's crossing number the bunch-crossing
 ID (``make function-eco``): 512 cells added and 242 removed between the north opening and the map SRAM,
@@ -609,7 +609,7 @@ Release 2.0 is the block built again in every layer for the chip's second revisi
 of release 1.4 at every port and register. The top sees no change at the pins: the abstract has the
 outline, pins and pin order of release 1.4 (``views/2.0/tpg_quadrant.pins`` equals
 ``views/1.4/tpg_quadrant.pins`` below its first line, and sign-off's frozen check holds pins, pin
-order and outline to the release 1.4 DEF). The supply pins, bumps and power mesh follow the same grid.
+order and outline to the placed design of release 1.0, which releases 1.1 to 1.4 kept). The supply pins, bumps and power mesh follow the same grid.
 What changes is inside: every cell, wire and clock branch, so the timing models, insertion delays,
 the spare list and the capture seeds are those of release 2.0 and replace the release 1.4 files.
 
@@ -625,15 +625,14 @@ file                                    contents
                                         spare flop
 ======================================  ==============================================================
 
-The model's insertion delays at SS are 223.4 to 276.2 ps on clk_core, 238.3 to 262.9 ps on clk_link
-and 212.6 to 277.0 ps on clk_scan in mode shift, and at FF 141.0 to 180.7 ps on clk_core (run r19,
-whose views are the committed ones and which r20 rebuilt equal). ``make views-check-2.0`` holds the
-models to flat timing of the release 2.0 database as the earlier releases do, within 20 ps per port
-group. The largest difference is 12.5 ps, ``link_data`` setup at SS in mode func, and ``scan_in``
-setup at SS in mode shift reads 5725.4 ps in the model against 5736.4 ps flat (11.0 ps, the model
-the pessimistic side). Lane input hold at FF reads +34.2 ps in the model against +39.2 ps flat. In
-runs r17 and r18 that ``scan_in`` figure was 21.0 ps apart, and the check failed, until the tree's
-branches were trimmed to within a few ps of their target (run r19).
+The model's insertion delays at SS are 207.6 to 282.4 ps on clk_core, 233.5 to 261.3 ps on clk_link
+and 206.9 to 283.4 ps on clk_scan in mode shift, and at FF 131.2 to 182.4 ps on clk_core (run r23,
+whose views are the committed ones). ``make views-check-2.0`` holds the models to flat timing of the
+release 2.0 database as the earlier releases do, within 20 ps per port group. The largest difference
+is 18.3 ps, lane input hold at SS in mode func (+51.3 ps in the model against +69.7 ps flat, the
+model the pessimistic side), and ``scan_in`` setup at SS in mode shift reads 5733.4 ps in the model
+against 5751.4 ps flat (18.0 ps). Lane input hold at FF reads +28.6 ps in the model against +42.4 ps
+flat. These models replace those of the first layout of release 2.0 (commit 726eac3, run r20).
 
 The reset order of release 1.4 stands: at power-up the core reset must begin before the ring reset
 ends, because the alignment parity toggles on a core signal and only the ring reset clears it.

@@ -3,10 +3,11 @@ Release notes
 
 tpg_quadrant is handed off as a signed-off database with its views. Release
 1.0 was built from the frozen RTL, and releases 1.1 to 1.4 are ECOs on the
-database of the release before. Release 2.0 is built again from synthesis. The sources, scripts, constraints and
-sign-off configurations of the earlier releases stay in the project, and
-``make signoff`` still rebuilds and signs off each of them against its own
-rows in ``runs/signoff.csv``.
+database of the release before. Release 2.0 is built again from synthesis.
+The sources, scripts, constraints and sign-off configurations of the earlier
+releases stay in the project outside ``make signoff`` and CI, and commit
+4e123be is where ``make signoff`` rebuilds and signs off each of them
+against its own rows in ``runs/signoff.csv`` (run r22).
 
 A figure in the section of a release is from its release run unless another
 run is named.
@@ -14,8 +15,29 @@ run is named.
 Release 2.0
 -----------
 
-Release 2.0 is commit 726eac3, signed off by its release run r20. It is the
-block built again in every layer for the chip's second revision. It keeps
+Release 2.0 was first handed off at commit 726eac3, signed off by its
+release run r20. It was laid out again after three faults of its RTL were
+mended (run r23), and that layout replaces the first one:
+
+- A request that a core reset meets before the core has performed it is
+  answered with the error status within the response deadline, also when
+  the reset is shorter than a ring period. The first layout answered it
+  after the node's 63-cycle timer, 68 ring cycles after the last byte.
+- A core reset just after the core has acknowledged an access no longer
+  changes the response that the ring node takes. The first layout could
+  answer a register read done with data 0 and an SRAM access done.
+- In the other link phase no word is sent in the link cycle between the
+  last frame of one alignment and the first frame of the next. The first
+  layout could send a stray word there.
+
+The new layout keeps the pins, pin order and outline; its timing models,
+spare list and capture seeds replace those of the first one (figures in the
+README, run r23). CI now proves the netlist after placement equal to the
+RTL, and ``make signoff`` builds and signs off release 2.0 alone.
+
+Release 2.0 is the block built again in every layer for the chip's second
+revision, and what follows holds for both layouts unless a figure names the
+first one's runs. It keeps
 the function of release 1.4 at every port and register and the pins, pin
 order and outline of release 1.4, and it carries that function in the
 project's own sources rather than in patches. The one RTL change forms the
@@ -37,8 +59,8 @@ signed off each under the release bars. Run r22 repeated it on a replaced machin
 sign-off 1.6d, from a fresh clone of b606f92, with the same six verdicts and
 figures.
 
-What it removes of the ECOs' costs, against release 1.4 (release runs r20
-and r16):
+What the first layout removed of the ECOs' costs, against release 1.4
+(release runs r20 and r16):
 
 =============================  ==============================  ==========================
 figure                         release 2.0                     release 1.4
@@ -60,7 +82,10 @@ A second mutant draw on the release 2.0 sources (``signoff run
 signoff/tpg_quadrant_2_0.toml --only mutants --seed 2``, outside ``make
 signoff``) caught 29 of 30, and 17 of 20 in control logic, and no mutant of
 either draw fell in the new registers (run r17). The four survivors are
-those of release 1.4, with the reasons given there.
+those of release 1.4, with the reasons given there. On the mended RTL the
+same draw catches 29 of 30 and 18 of 20 (run r23): the framer's
+frame-active mutant no longer survives, and the three others are those of
+release 1.4.
 
 Left open:
 
@@ -71,10 +96,11 @@ Left open:
 - The checker bound to ``slot_control`` runs in the bench, coverage and
   reset simulations of the RTL, but not in the mutant runs, which read the
   RTL without assertions.
-- 10,916 hold buffers, a fifth of the standard cells, close hold in three
-  modes at three corners; the HB delay cells were not tried.
-- After routing the crossbar, lane 10 and lane 11 regions are clocked about
-  15 ps before the western lanes and the sorter (run r19).
+- 10,916 hold buffers in the first layout and 9,736 in the second, a fifth
+  and a sixth of the standard cells, close hold in three modes at three
+  corners; the HB delay cells were not tried.
+- After routing the crossbar, lane 10 and lane 11 regions are clocked 10 to
+  15 ps before the western lanes and the sorter (runs r19 and r23).
 
 Release 1.4
 -----------
