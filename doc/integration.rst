@@ -12,8 +12,8 @@ fresh clone at commit 8945483, from synthesis to GDS, and then ran the whole sig
 project's own checks on the final database, ``make views`` and ``make views-check`` included. Every
 step passed, and the sign-off verdict was SIGNOFF PASS.
 
-The chip's first revision takes release 1.4, and its second revision takes release 2.0 in the layout
-of run r23, which the last section describes. Release 1.1 is the final database of release 1.0 with 63 delay cells added
+The chip's first revision takes release 1.4, and its second revision takes release 2.0 at commit
+0dcc6cd (release run r24), which the last section describes. Release 1.1 is the final database of release 1.0 with 63 delay cells added
 ahead of lane input registers for hold in mode capture (``make capture-eco``). Release 1.2 is the
 release 1.1 database with a functional ECO that makes the header's crossing number the bunch-crossing
 ID (``make function-eco``): 512 cells added and 242 removed between the north opening and the map SRAM,
@@ -627,7 +627,7 @@ file                                    contents
 
 The model's insertion delays at SS are 207.6 to 282.4 ps on clk_core, 233.5 to 261.3 ps on clk_link
 and 206.9 to 283.4 ps on clk_scan in mode shift, and at FF 131.2 to 182.4 ps on clk_core (run r23,
-whose views are the committed ones). ``make views-check-2.0`` holds the models to flat timing of the
+whose views are the committed ones and which r24 rebuilt equal). ``make views-check-2.0`` holds the models to flat timing of the
 release 2.0 database as the earlier releases do, within 20 ps per port group. The largest difference
 is 18.3 ps, lane input hold at SS in mode func (+51.3 ps in the model against +69.7 ps flat, the
 model the pessimistic side), and ``scan_in`` setup at SS in mode shift reads 5733.4 ps in the model

@@ -17,7 +17,8 @@ Release 2.0
 
 Release 2.0 was first handed off at commit 726eac3, signed off by its
 release run r20. It was laid out again after three faults of its RTL were
-mended (run r23), and that layout replaces the first one:
+mended (run r23) and handed off again at commit 0dcc6cd, signed off by the
+release run r24, and that layout replaces the first one:
 
 - A request that a core reset meets before the core has performed it is
   answered with the error status within the response deadline, also when
@@ -32,7 +33,7 @@ mended (run r23), and that layout replaces the first one:
 
 The new layout keeps the pins, pin order and outline; its timing models,
 spare list and capture seeds replace those of the first one (figures in the
-README, run r23). CI now proves the netlist after placement equal to the
+README, run r24). CI now proves the netlist after placement equal to the
 RTL, and ``make signoff`` builds and signs off release 2.0 alone.
 
 Release 2.0 is the block built again in every layer for the chip's second

@@ -262,3 +262,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 7,624
      - ``r23_handshake_relayout.rst``
+   * - r24
+     - 0dcc6cd
+     - release run of the new layout of release 2.0: ``make signoff --release`` from a fresh clone, SIGNOFF PASS with nothing open, every own check passed, files equal to r23, CI passed
+     - 54,388
+     - +108.9
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 7,624
+     - ``r24_release.rst``
