@@ -606,7 +606,8 @@ Release 2.0
 -----------
 
 Release 2.0 is the block built again in every layer for the chip's second revision, with the function
-of release 1.4 at every port and register. The top sees no change at the pins: the abstract has the
+of release 1.4 at every port and register, but for the three faults mended in its second layout
+("Release notes", section Release 2.0). The top sees no change at the pins: the abstract has the
 outline, pins and pin order of release 1.4 (``views/2.0/tpg_quadrant.pins`` equals
 ``views/1.4/tpg_quadrant.pins`` below its first line, and sign-off's frozen check holds pins, pin
 order and outline to the placed design of release 1.0, which releases 1.1 to 1.4 kept). The supply pins, bumps and power mesh follow the same grid.

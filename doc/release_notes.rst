@@ -31,6 +31,8 @@ release run r24, and that layout replaces the first one:
   last frame of one alignment and the first frame of the next. The first
   layout could send a stray word there.
 
+Releases 1.0 to 1.4 have all three faults, as the first layout did.
+
 The new layout keeps the pins, pin order and outline; its timing models,
 spare list and capture seeds replace those of the first one (figures in the
 README, run r24). CI now proves the netlist after placement equal to the
@@ -39,7 +41,8 @@ RTL, and ``make signoff`` builds and signs off release 2.0 alone.
 Release 2.0 is the block built again in every layer for the chip's second
 revision, and what follows holds for both layouts unless a figure names the
 first one's runs. It keeps
-the function of release 1.4 at every port and register and the pins, pin
+the function of release 1.4 at every port and register, but for the three
+faults mended in its second layout (above), and the pins, pin
 order and outline of release 1.4, and it carries that function in the
 project's own sources rather than in patches. The one RTL change forms the
 crossing number from registers alone (specification, section Pipeline and

@@ -575,9 +575,11 @@ clk_core, the response to a request starts within 32 ring cycles after its
 last byte. While the core is in reset, the node answers with the error status
 without a handshake with the core, and the response starts within 16 ring
 cycles. A register write that completes before the edge at which a core
-reset clears the core stands, and its response may be error. An access that
-has not completed by that edge, the edge itself included, is not performed
-and is answered with the error status.
+reset clears the core stands, and its response may be error. A write to a
+window, threshold, ``FRACTIONS`` or ``ET_SHIFT`` that completes at that edge
+stands too and is answered done. Any other access that has not completed by
+that edge, the edge itself included, is not performed and is answered with
+the error status.
 
 The edge at which the core completes a register write follows from the last
 byte of its packet. Let r be the clk_ring edge that takes the last byte of the
