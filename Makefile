@@ -266,9 +266,9 @@ source-1.4 synth-1.4:
 CHECKS_2_0 = $(MAKE) -C flow -f checks_2_0.mk BUILD_2_0=$(BUILD_2_0)
 
 .PHONY: checks-2.0 clock-report-2.0 gating-report-2.0 cell-report-2.0 scan-sim-2.0 capture-seeds-2.0 capture-sim-2.0 \
-	reset-x-2.0 views-2.0 views-check-2.0 ir-final-2.0 layout-check-2.0
+	reset-x-2.0 views-2.0 views-check-2.0 ir-final-2.0 layout-check-2.0 layout-check-place-2.0
 checks-2.0 clock-report-2.0 gating-report-2.0 cell-report-2.0 scan-sim-2.0 capture-seeds-2.0 capture-sim-2.0 \
-reset-x-2.0 views-2.0 views-check-2.0 ir-final-2.0 layout-check-2.0:
+reset-x-2.0 views-2.0 views-check-2.0 ir-final-2.0 layout-check-2.0 layout-check-place-2.0:
 	$(CHECKS_2_0) $@
 
 # RELEASE 2.0 UNIT SIMULATIONS

@@ -6,7 +6,7 @@ and hand-off views are in ``flow/checks_2_0.mk``. They read the stages of that f
 floorplan, place and final, with the spare lists of the spares and spare_list stages) and build nothing, so a check on
 a database that is not there fails. The top make file passes each target on::
 
-    make checks-2.0                   # every target below except capture-seeds-2.0
+    make checks-2.0                   # every target below except capture-seeds-2.0 and layout-check-place-2.0
     make views-2.0 BUILD_2_0=/path    # another build folder
 
 A missing or empty input fails a target before anything runs. Each step writes its log to
@@ -16,38 +16,47 @@ line, so a crash or a report that the step could not read is a failure.
 Targets
 -------
 
-=====================  =============================================  ===============================
-target                 runs                                           passes on
-=====================  =============================================  ===============================
-``clock-report-2.0``   ``scripts/clock_report.tcl`` on the final      ``clock-report: PASS``
-                       database and its parasitics
-``gating-report-2.0``  ``scripts/gating_report.tcl`` on the final     ``gating-report: PASS`` and
-                       database, then ``scripts/enable_slack.py`` on  ``enable-slack: PASS``
-                       its report
-``cell-report-2.0``    ``scripts/cell_report.py`` on the final DEF,   ``cell-report: PASS`` and
-                       then ``scripts/spare_count.py`` on the final   ``spare-count: PASS``
-                       DEF and spare list
-``scan-sim-2.0``       shift through the eight chains of the final    ``scan shift: PASS``
-                       netlist in the order of
-                       ``place/scan_chains.json``
-``capture-seeds-2.0``  seed search on the chain file, written to      ``seeds N ...``
-                       ``flow/2_0/capture_seeds.txt``
-``capture-sim-2.0``    capture on the final netlist for each seed,    ``CAPTURE-GATES PASS``
-                       deposit into the synthesis, gate check
-``reset-x-2.0``        reset from an unknown start on the RTL of      the bench's pass line, the
-                       ``design.json`` and on ``synth/``              offset and header lines
-``views-2.0``          abstract, four timing models, pin order and    a pass line for each of the
-                       copies into ``views/``, then their check       seven steps
-``views-check-2.0``    each timing model against flat timing of the   ``views 2.0 check: PASS``
-                       final database
-``ir-final-2.0``       static drop on the final database              ``ir: PASS``
-``layout-check-2.0``   ``scripts/check_layout.py`` on the final DEF   ``tpg_quadrant.def: 0 failed``
-                       with the spare stage's list
-=====================  =============================================  ===============================
+==========================  =============================================  ===============================
+target                      runs                                           passes on
+==========================  =============================================  ===============================
+``clock-report-2.0``        ``scripts/clock_report.tcl`` on the final      ``clock-report: PASS``
+                            database and its parasitics
+``gating-report-2.0``       ``scripts/gating_report.tcl`` on the final     ``gating-report: PASS`` and
+                            database, then ``scripts/enable_slack.py`` on  ``enable-slack: PASS``
+                            its report
+``cell-report-2.0``         ``scripts/cell_report.py`` on the final DEF,   ``cell-report: PASS`` and
+                            then ``scripts/spare_count.py`` on the final   ``spare-count: PASS``
+                            DEF and spare list
+``scan-sim-2.0``            shift through the eight chains of the final    ``scan shift: PASS``
+                            netlist in the order of
+                            ``place/scan_chains.json``
+``capture-seeds-2.0``       seed search on the chain file, written to      ``seeds N ...``
+                            ``flow/2_0/capture_seeds.txt``
+``capture-sim-2.0``         capture on the final netlist for each seed,    ``CAPTURE-GATES PASS``
+                            deposit into the synthesis, gate check
+``reset-x-2.0``             reset from an unknown start on the RTL of      the bench's pass line, the
+                            ``design.json`` and on ``synth/``              offset and header lines
+``views-2.0``               abstract, four timing models, pin order and    a pass line for each of the
+                            copies into ``views/``, then their check       seven steps
+``views-check-2.0``         each timing model against flat timing of the   ``views 2.0 check: PASS``
+                            final database
+``ir-final-2.0``            static drop on the final database              ``ir: PASS``
+``layout-check-2.0``        ``scripts/check_layout.py`` on the final DEF   ``tpg_quadrant.def: 0 failed``
+                            with the spare stage's list
+``layout-check-place-2.0``  the same on the placed DEF of the spares       ``tpg_quadrant.def: 0 failed``
+                            stage, with its list and the release 2.0
+                            floorplan
+==========================  =============================================  ===============================
 
 The clock, gating and cell reports are those of release 1.0 and write to ``build/flow_2_0/reports/``.
 The layout check takes the options of release 2.0 in ``LAYOUT_CHECK_2_0_FLAGS``: the release 2.0
-settings, ``--spares-unchanged`` and ``--tie-fanout``.
+settings, ``--spares-unchanged`` and ``--tie-fanout``. It holds the design and the flow's settings to
+the floorplan and scan targets: utilization, aspect, SRAM places, orientation and halos, channels and
+their blockages, pin sides, scan enable and chains, routing and power layers, and the spare cells.
+``layout-check-place-2.0`` runs it on the last placed design, the DEF of the spares stage
+(``LAYOUT_CHECK_PLACE_2_0_DEF`` names another), and CI runs that target after ``make spares-2.0``.
+It is outside ``make checks-2.0``, whose ``layout-check-2.0`` holds the final DEF to the same items.
+Run r25 records it passing in CI and failing on placed designs and settings with one target broken.
 
 Gate enables
 ------------

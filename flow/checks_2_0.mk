@@ -49,7 +49,7 @@ fi
 endef
 
 .PHONY: checks-2.0 clock-report-2.0 gating-report-2.0 cell-report-2.0 scan-sim-2.0 capture-seeds-2.0 \
-	capture-sim-2.0 reset-x-2.0 views-2.0 views-check-2.0 ir-final-2.0 layout-check-2.0
+	capture-sim-2.0 reset-x-2.0 views-2.0 views-check-2.0 ir-final-2.0 layout-check-2.0 layout-check-place-2.0
 
 checks-2.0: clock-report-2.0 gating-report-2.0 cell-report-2.0 scan-sim-2.0 capture-sim-2.0 reset-x-2.0 \
 	views-2.0 views-check-2.0 ir-final-2.0 layout-check-2.0
@@ -273,3 +273,14 @@ layout-check-2.0:
 	$(call require,$(FINAL_2_0)/$(DESIGN).def $(SPARE_STAGE_2_0))
 	$(call step,layout_check,python3 scripts/check_layout.py --def $(FINAL_2_0)/$(DESIGN).def --spares $(SPARE_STAGE_2_0) \
 		$(LAYOUT_CHECK_2_0_FLAGS),^$(DESIGN).def: 0 failed$$)
+
+# The same items on the placed design: the DEF of the spares stage, the last before the clock tree,
+# with that stage's spare list and the release 2.0 floorplan. CI runs it after make spares-2.0.
+# LAYOUT_CHECK_PLACE_2_0_DEF names another DEF.
+LAYOUT_CHECK_PLACE_2_0_DEF ?= $(BUILD_2_0)/spares/$(DESIGN).def
+GEOMETRY_2_0 = $(BUILD_2_0)/floorplan/geometry.json
+
+layout-check-place-2.0:
+	$(call require,$(LAYOUT_CHECK_PLACE_2_0_DEF) $(SPARE_STAGE_2_0) $(GEOMETRY_2_0))
+	$(call step,layout_check_place,python3 scripts/check_layout.py --def $(LAYOUT_CHECK_PLACE_2_0_DEF) \
+		--geometry $(GEOMETRY_2_0) --spares $(SPARE_STAGE_2_0) $(LAYOUT_CHECK_2_0_FLAGS),^$(notdir $(LAYOUT_CHECK_PLACE_2_0_DEF)): 0 failed$$)
