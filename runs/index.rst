@@ -273,3 +273,14 @@ only indicative. Area is cell area without macros, in um2.
      - 0
      - 7,624
      - ``r24_release.rst``
+   * - r25
+     - 711177f
+     - CI in a fresh clone with the layout check of the placed release 2.0 design: passed; the check failed on six copies with one floorplan or scan target broken
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r25_ci_layout_check.rst``
